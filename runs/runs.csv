@@ -10,3 +10,6 @@ prach_top 3_place (320 ps slew limit on partition pins; resets bounded in flow),
 prach_top 3_place (port registers held at the pins),a0e5f0c,-312.1,-1338.1,,,,5165.8,RTL of 19:35; 10 violating endpoints; clk group -76.4 profile half_data and -64.5 noise cross_product; SLVT 5.9%; -76.4 and TNS -388.7 with the flow reset exception
 prach_top 3_3_place_gp (regions for lag sum and noise estimator),a0e5f0c,,,,,,,before repair against the same stage of the run before: half_data +162.1 (was -365.3); total_data +60.1 (-471.2); noise_est +128.9 (-137.9); report +126.1 (-66.7); tone_fanout +19.4 (-126.4) ps
 prach_top 3_place (regions for lag sum and noise estimator),a0e5f0c,-3.1,-5.0,,,,4715.5,RTL of a0e5f0c with the flow committed next; 0 failing endpoints under -47 ps after repair; SLVT 4.7%; 32044 cells; limit -47.1 met
+prach_corr 6_final (macro grids; port buffers keep the port net),b74e58c,21.2,0.0,0.01,0,0,5564.9,extracted per corner; hold at FF 0.01 ps at u_tone_buffer_a ce_in; insertion 191.7/141.7/114.1 ps SS/TT/FF; clock slew 50.8/40.9/37.3 ps
+prach_corr 5_1_grt (memory clocks one level up; slew and cap margin 20%),b74e58c,5.0,0.0,10.0,0,,5552.1,3 slew nets split; 32 hold buffers
+prach_corr 6_final (memory clocks one level up; slew and cap margin 20%),b74e58c,15.6,0.0,7.9,0,0,5552.1,insertion 193.8/143.3/115.4 ps SS/TT/FF; memories 161-168 ps at SS; clock slew 51.9/42.0/38.3 ps

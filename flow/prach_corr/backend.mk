@@ -18,6 +18,12 @@ ifeq ($(CORR_BACKEND),1)
 export CORNERS              = slow fast
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Global route's repair_design judges slew and load on its own estimate. A
+# BUFx10 on 95 loads in u_ingest passed there and read 373 ps after
+# extraction, against the Liberty's 320 ps, so it repairs with 20% margin.
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
 endif
 
 # ----------------------------------------------------------------------------

@@ -10,7 +10,7 @@ CORR_BACKEND_FROM ?= place-corr
 CORR_VIEWS         = $(CORR_BUILD)/views
 CORR_CORNERS       = WC TC BC
 
-.PHONY: cts-corr grt-corr route-corr final-corr eco-corr views-corr clock-corr image-route-corr
+.PHONY: cts-corr grt-corr route-corr final-corr views-corr clock-corr image-route-corr
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -56,25 +56,6 @@ route-corr: grt-corr
 final-corr: route-corr
 	$(CORR_BACKEND_ORFS) finish
 	$(MAKE) --no-print-directory clock-corr CLOCK_STEM=6_final
-
-# ----------------------------------------------------------------------------
-# Hold ECO on the routed database
-# ----------------------------------------------------------------------------
-# Hold repaired on the extracted parasitics, with only the touched nets
-# rerouted (eco_hold.tcl); ORFS's final report and GDS steps then run on its
-# result in build/prach_corr/eco, with the main flow's file names.
-CORR_ECO             = $(CORR_BUILD)/eco
-CORR_ECO_HOLD_MARGIN = 6
-
-eco-corr: final-corr
-	mkdir -p $(CORR_ECO)/logs $(CORR_ECO)/reports
-	test $(CORR_ECO)/6_1_fill.odb -nt $(CORR_BUILD)/6_final.odb || \
-	    $(CORR_BACKEND_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/eco_hold.tcl) \
-	        RUN_LOG_NAME_STEM=eco_hold ECO_DIR=$(CORR_ECO) \
-	        ECO_HOLD_MARGIN=$(CORR_ECO_HOLD_MARGIN)
-	test $(CORR_ECO)/6_final.gds -nt $(CORR_ECO)/6_1_fill.odb || \
-	    $(CORR_BACKEND_ORFS) RESULTS_DIR=$(CORR_ECO) LOG_DIR=$(CORR_ECO)/logs \
-	        REPORTS_DIR=$(CORR_ECO)/reports do-6_report do-gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -10,10 +10,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Macro clock leaves
 # ----------------------------------------------------------------------------
-# Each macro clock pin gets a buffer of its own beside it, fed from the net
-# that feeds the nearest leaf buffer of the register tree, so that the pin
-# sits at the leaf level. A macro clock pin loads 25 fF, about two leaf
-# clusters, so it is not hung on a leaf net itself.
+# Each macro clock pin gets a buffer of its own beside it, fed one tree level
+# above the nearest leaf buffer of the register tree. A macro clock pin loads
+# 25 fF, about two leaf clusters, so it is not hung on a leaf net itself; fed
+# at the leaf buffer's own input, its buffer clocked the memories 5 to 30 ps
+# after the registers that drive them, and extraction left their input pins
+# with no hold margin at FF.
 
 # Leaf buffers
 # A tree cell whose output net reaches a register clock pin.
@@ -71,6 +73,18 @@ foreach iterm $::corr_macro_clock_pins {
     foreach leaf_iterm [$nearest getITerms] {
         if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] ne "NULL"} {
             set feed [$leaf_iterm getNet]
+        }
+    }
+
+    # One level up
+    foreach feed_iterm [$feed getITerms] {
+        if {![$feed_iterm isOutputSignal]} {
+            continue
+        }
+        foreach parent_iterm [[$feed_iterm getInst] getITerms] {
+            if {[$parent_iterm isInputSignal] && [$parent_iterm getNet] ne "NULL"} {
+                set feed [$parent_iterm getNet]
+            }
         }
     }
 
