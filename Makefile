@@ -45,6 +45,42 @@ floorplan-check-corr: place-corr
 	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Every level from RTL to GDS, then the sign-off command and the project's own
+# checks on the final databases. Each step runs even after another failed;
+# build/signoff/summary.txt lists every step with its result.
+SIGNOFF_STEPS = signoff-corr signoff-top scan-final-corr scan-final-top check-upf xcheck \
+                flat-timing power-cycle-sim bist-final-sim layout-figures ir-maps
+
+.PHONY: signoff signoff-corr signoff-top scan-final-corr scan-final-top $(SIGNOFF_STEPS:%=step-%)
+
+signoff:
+	mkdir -p $(BUILD)/signoff
+	rm -f $(BUILD)/signoff/summary.txt
+	-$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS:%=step-%)
+	@cat $(BUILD)/signoff/summary.txt
+	@! grep -q FAIL $(BUILD)/signoff/summary.txt
+
+$(SIGNOFF_STEPS:%=step-%): step-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* > $(BUILD)/signoff/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	printf '%-18s %s  %5d s\n' $* $$result $$(( $$(date +%s) - start )) >> $(BUILD)/signoff/summary.txt; \
+	test $$result = PASS
+
+signoff-corr: views-corr
+	signoff run signoff/prach_corr.toml -j $(NUM_CORES) --out $(BUILD)/signoff/prach_corr
+
+signoff-top: final-top
+	signoff run signoff/prach_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/prach_top
+
+scan-final-corr: final-corr
+	$(MAKE) --no-print-directory scan-shift-corr SCAN_ODB_corr=$(abspath $(BUILD))/prach_corr/6_final.odb
+
+scan-final-top: final-top
+	$(MAKE) --no-print-directory scan-shift-top SCAN_ODB_top=$(abspath $(BUILD))/prach_top/6_final.odb
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: bench-top bench-corr early-corr floorplan-check-corr early-top
@@ -57,3 +93,6 @@ ci: bench-top bench-corr early-corr floorplan-check-corr early-top
 -include flow/checks.mk
 -include flow/prach_corr/backend_rules.mk
 -include flow/prach_corr/ir_rules.mk
+-include flow/flat_timing.mk
+-include flow/netlist_sim.mk
+-include flow/figures.mk

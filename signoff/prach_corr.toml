@@ -116,3 +116,21 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.chain"]
+modes  = ["func", "mbist"]
+reason = "the partition reset from the top's power controller is asserted at once and released through u_reset_sync, two flops"
+
+# test_mode selects the synchronizer's bypass in both scan modes, so rst_n
+# reaches the registers directly, driven by the tester on the scan clock.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses u_reset_sync and the tester drives rst_n in step with the scan clock"

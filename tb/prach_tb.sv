@@ -60,8 +60,11 @@ module prach_tb;
   // ==========================================================================
   // Ports and device under test
   // ==========================================================================
-  logic         clk;
-  logic         axil_clk;
+  // Both clocks start low, so that no falling edge comes before the first
+  // rising one: a reset held from time zero acts in simulation only at that
+  // edge, and the checks at the falling edge would see the random start state.
+  logic         clk      = 1'b0;
+  logic         axil_clk = 1'b0;
   logic rst_n          = '0;
   logic axil_rst_n     = '0;
   logic prach_pwr_good = '0;
@@ -1537,6 +1540,19 @@ module prach_tb;
   // TREADY is low and then continues the torn block, and the block discards
   // the rest of every torn stream occasion, so the first occasion after the
   // reset is the next block.
+  // One occasion done, the next one's tones in flight at a slow rate
+  task automatic traffic_in_flight(int slot, output int first);
+    start_blocks(slot);
+    strict_reports = 1'b0;
+    queue_block(slot, 0);
+    wait_occasion_count(1, 2 * OCCASION_LIMIT);
+    write_record(slot, 1);
+    tone_gap_percent = 90;
+    queue_block(slot, 1);
+    first = rx_log.size();
+    wait_report_after(first, 2 * OCCASION_LIMIT, section);
+  endtask
+
   task automatic test_reset_core();
     int          slot = directed_slot;
     int          order_slot;
@@ -1549,15 +1565,7 @@ module prach_tb;
     bit          aborted;
 
     section = "core reset in mid-traffic";
-    start_blocks(slot);
-    strict_reports = 1'b0;
-    queue_block(slot, 0);
-    wait_occasion_count(1, 2 * OCCASION_LIMIT);
-    write_record(slot, 1);
-    tone_gap_percent = 90;
-    queue_block(slot, 1);
-    first = rx_log.size();
-    wait_report_after(first, 2 * OCCASION_LIMIT, section);
+    traffic_in_flight(slot, first);
 
     // A report beat waits on the port when the reset comes
     rpt_ready_mode = READY_LOW;
@@ -1658,15 +1666,7 @@ module prach_tb;
     bit          aborted;
 
     section = "axil reset in mid-traffic";
-    start_blocks(slot);
-    strict_reports = 1'b0;
-    queue_block(slot, 0);
-    wait_occasion_count(1, 2 * OCCASION_LIMIT);
-    write_record(slot, 1);
-    tone_gap_percent = 90;
-    queue_block(slot, 1);
-    first = rx_log.size();
-    wait_report_after(first, 2 * OCCASION_LIMIT, section);
+    traffic_in_flight(slot, first);
     checks++;
     if (tone_queue.size() == 0)
       fail("tones were not in flight at the reset");
