@@ -83,7 +83,7 @@ scan-final-top: final-top
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench-top bench-corr early-corr floorplan-check-corr early-top
+ci: bench-top bench-corr early-corr floorplan-check-corr early-top check-upf xcheck
 
 # ----------------------------------------------------------------------------
 # Flow rules by level
