@@ -60,18 +60,28 @@ final-corr: route-corr
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
+# The views are written again only when the final database, its SPEF or the
+# writer is newer than the last of them, so that an up-to-date partition does
+# not start the top's flow over.
+CORR_VIEW_INPUTS = $(CORR_BUILD)/6_final.odb $(CORR_BUILD)/6_final.spef flow/prach_corr/views_write.tcl
+
 views-corr: final-corr
 	mkdir -p $(CORR_VIEWS)
-	for corner in $(CORR_CORNERS); do \
-	    $(CORR_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/views_write.tcl) \
-	        RUN_LOG_NAME_STEM=views_$$corner \
-	        VIEWS_ODB=$(CORR_BUILD)/6_final.odb \
-	        VIEWS_SPEF=$(CORR_BUILD)/6_final.spef \
-	        VIEWS_CORNER=$$corner VIEWS_OUT=$(CORR_VIEWS) || exit 1; \
-	done
-	cp $(CORR_BUILD)/6_final.gds $(CORR_VIEWS)/prach_corr.gds
-	cp $(CORR_BUILD)/6_final.v   $(CORR_VIEWS)/prach_corr.v
-	cp $(CORR_BUILD)/6_final.sdc $(CORR_VIEWS)/prach_corr.sdc
+	for input in $(CORR_VIEW_INPUTS); do \
+	    test $(CORR_VIEWS)/prach_corr.sdc -nt $$input || stale=1; \
+	done; \
+	if [ -n "$$stale" ]; then \
+	    for corner in $(CORR_CORNERS); do \
+	        $(CORR_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/views_write.tcl) \
+	            RUN_LOG_NAME_STEM=views_$$corner \
+	            VIEWS_ODB=$(CORR_BUILD)/6_final.odb \
+	            VIEWS_SPEF=$(CORR_BUILD)/6_final.spef \
+	            VIEWS_CORNER=$$corner VIEWS_OUT=$(CORR_VIEWS) || exit 1; \
+	    done; \
+	    cp $(CORR_BUILD)/6_final.gds $(CORR_VIEWS)/prach_corr.gds; \
+	    cp $(CORR_BUILD)/6_final.v   $(CORR_VIEWS)/prach_corr.v; \
+	    cp $(CORR_BUILD)/6_final.sdc $(CORR_VIEWS)/prach_corr.sdc; \
+	fi
 	ls -l $(CORR_VIEWS)
 
 # ----------------------------------------------------------------------------
