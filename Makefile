@@ -63,7 +63,7 @@ signoff:
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
 $(SIGNOFF_STEPS:%=step-%): step-%:
-	@start=$$(date +%s); \
+	@mkdir -p $(BUILD)/signoff; start=$$(date +%s); \
 	if $(MAKE) --no-print-directory $* > $(BUILD)/signoff/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	printf '%-18s %s  %5d s\n' $* $$result $$(( $$(date +%s) - start )) >> $(BUILD)/signoff/summary.txt; \
 	test $$result = PASS
