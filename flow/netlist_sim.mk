@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# netlist_sim.mk  Power cycle and memory BIST on the final netlists
+# ----------------------------------------------------------------------------
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+# Each simulation runs on one core; NETSIM_CPUS moves it.
+NETSIM_CPUS ?= 8
+NETSIM_RUN   = taskset -c $(NETSIM_CPUS)
+
+.PHONY: power-cycle-sim bist-final-sim netlist-sim-build
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# Final databases of both levels, the memory models and the case whose
+# reference reports are compared.
+NETSIM_TOP_ODB  ?= $(abspath $(BUILD))/prach_top/6_final.odb
+NETSIM_CORR_ODB ?= $(abspath $(BUILD))/prach_corr/6_final.odb
+NETSIM_MODELS   ?= $(CURDIR)/rtl/models
+NETSIM_CASE     ?= shift_change
+NETSIM_WORK     ?= $(abspath $(BUILD))/checks/netlist_sim
+
+NETSIM_KIT_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+NETSIM_BENCH     := scripts/netlist_sim/netlist_sim_tb.sv
+
+# Wall-clock limits in seconds. The power cycle runs about 8,000 cycles and
+# BIST about 11,000, at about three cycles a second on one free core; the
+# limits leave room for a shared one.
+NETSIM_TIMEOUT_power ?= 14400
+NETSIM_TIMEOUT_bist  ?= 14400
+NETSIM_CYCLES_power  ?= 40000
+NETSIM_CYCLES_bist   ?= 20000
+
+# Extra bench arguments, such as +rail_off_early, which must make the power
+# cycle fail
+NETSIM_PLUSARGS ?=
+
+# ----------------------------------------------------------------------------
+# Netlists and generated includes
+# ----------------------------------------------------------------------------
+netlist-sim-build:
+	@test -f $(NETSIM_TOP_ODB) || { echo "netlist-sim: no database $(NETSIM_TOP_ODB)"; exit 1; }
+	@test -f $(NETSIM_CORR_ODB) || { echo "netlist-sim: no database $(NETSIM_CORR_ODB)"; exit 1; }
+	@test -n "$(NETSIM_KIT_CELLS)" || { echo "netlist-sim: no cell models under $(FLOW_HOME)"; exit 1; }
+	@for name in counts config tones reports; do \
+	    test -f tests/cases/$(NETSIM_CASE)/$$name.hex || { echo "netlist-sim: no tests/cases/$(NETSIM_CASE)/$$name.hex"; exit 1; }; \
+	done
+	mkdir -p $(NETSIM_WORK)
+	rm -f $(NETSIM_WORK)/*.v $(NETSIM_WORK)/*.vh $(NETSIM_WORK)/netlist_sim.vvp
+	env NETSIM_ODB=$(NETSIM_TOP_ODB) NETSIM_NETLIST=$(NETSIM_WORK)/prach_top.v \
+	    NETSIM_PROBES=$(NETSIM_WORK)/partition_probes.vh \
+	    $(NETSIM_RUN) openroad -no_init -no_splash -threads 1 -exit scripts/netlist_sim/write_netlist.tcl \
+	    > $(NETSIM_WORK)/netlist_top.log 2>&1 || { tail -5 $(NETSIM_WORK)/netlist_top.log; exit 1; }
+	tail -3 $(NETSIM_WORK)/netlist_top.log
+	env NETSIM_ODB=$(NETSIM_CORR_ODB) NETSIM_NETLIST=$(NETSIM_WORK)/prach_corr.v \
+	    $(NETSIM_RUN) openroad -no_init -no_splash -threads 1 -exit scripts/netlist_sim/write_netlist.tcl \
+	    > $(NETSIM_WORK)/netlist_corr.log 2>&1 || { tail -5 $(NETSIM_WORK)/netlist_corr.log; exit 1; }
+	tail -2 $(NETSIM_WORK)/netlist_corr.log
+	env NETSIM_ODB=$(NETSIM_CORR_ODB) NETSIM_INCLUDE=$(NETSIM_WORK)/partition_power.vh \
+	    NETSIM_INSTANCES="$$(awk '$$1 == "prach_corr" {print $$2}' $(NETSIM_WORK)/prach_top.v)" \
+	    $(NETSIM_RUN) openroad -no_init -no_splash -threads 1 -exit scripts/netlist_sim/power_model.tcl \
+	    > $(NETSIM_WORK)/power_model.log 2>&1 || { tail -5 $(NETSIM_WORK)/power_model.log; exit 1; }
+	tail -1 $(NETSIM_WORK)/power_model.log
+	$(PYTHON) scripts/netlist_sim/cell_functions.py $(NETSIM_WORK)/cells.v $(NETSIM_KIT_CELLS)
+	$(NETSIM_RUN) iverilog -g2012 -o $(NETSIM_WORK)/netlist_sim.vvp -s netlist_sim_tb -I $(NETSIM_WORK) \
+	    $(NETSIM_BENCH) $(NETSIM_WORK)/prach_top.v $(NETSIM_WORK)/prach_corr.v \
+	    $(wildcard $(NETSIM_MODELS)/*.v) $(NETSIM_WORK)/cells.v 2> $(NETSIM_WORK)/iverilog.log \
+	    || { grep -v sorry $(NETSIM_WORK)/iverilog.log | head -20; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# A run passes only on its last line NETLIST SIM PASS. The wall-clock limit
+# catches a simulator that hangs, the bench's cycle limit one that waits.
+power-cycle-sim bist-final-sim: NETSIM_TEST = $(patsubst %-final-sim,%,$(patsubst power-cycle-sim,power,$@))
+
+power-cycle-sim bist-final-sim: netlist-sim-build
+	rm -f $(NETSIM_WORK)/$(NETSIM_TEST).log
+	timeout $(NETSIM_TIMEOUT_$(NETSIM_TEST)) $(NETSIM_RUN) stdbuf -oL vvp -n $(NETSIM_WORK)/netlist_sim.vvp \
+	    +test=$(NETSIM_TEST) +case=$(NETSIM_CASE) +cycle_limit=$(NETSIM_CYCLES_$(NETSIM_TEST)) $(NETSIM_PLUSARGS) \
+	    > $(NETSIM_WORK)/$(NETSIM_TEST).log 2>&1; \
+	status=$$?; grep -v "^progress" $(NETSIM_WORK)/$(NETSIM_TEST).log | tail -30; \
+	echo "$@: $$SECONDS s"; \
+	test $$status -eq 0 || { echo "$@: simulator exit status $$status"; exit 1; }
+	test "$$(grep -v '^progress\|finish called' $(NETSIM_WORK)/$(NETSIM_TEST).log | tail -1)" = "NETLIST SIM PASS"
