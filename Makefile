@@ -11,7 +11,7 @@ export BUILD NUM_CORES
 
 .PHONY: all tables cases bench-top bench-corr early-corr early-top floorplan-check-corr ci
 
-all: place-corr place-top
+all: views-corr final-top
 
 # ----------------------------------------------------------------------------
 # Generated sources
@@ -34,8 +34,11 @@ bench-corr:
 early-corr: place-corr
 	signoff run signoff/prach_corr.toml --early $(BUILD)/prach_corr/3_place.odb --out $(BUILD)/signoff/early_corr
 
+# The top's early check reads the partition's placement abstract, since CI
+# does not route the partition.
 early-top: synth-top
-	signoff run signoff/prach_top.toml --early $(BUILD)/prach_top/1_2_yosys.v --out $(BUILD)/signoff/early_top
+	signoff run signoff/prach_top.toml --early $(BUILD)/prach_top/1_2_yosys.v \
+	    -D corr_views=build/prach_corr/abstract --out $(BUILD)/signoff/early_top
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -62,9 +62,12 @@ if {$mode eq "flow"} {
 }
 # Flow: scan_en changes only while shifting, and the shift clocks have
 # 5000 ps, more than five core periods; the shift mode times it there.
+# The hold edge counts in periods of the capturing clock (-end), because
+# axil_clk registers also take scan_en and a launch-clock count would put
+# their hold check two axil_clk periods late.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold  4 -from [get_ports scan_en]
+    set_multicycle_path -hold  4 -end -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -133,11 +136,21 @@ set_output_delay {*}$axil -min 0.0              [get_ports {scan_out[2]}]
 # therefore gives the three ports no outside delay: a whole period from the
 # pin keeps repair off those paths, as case analysis does in the functional
 # modes.
-set reset_delay [expr {$mode eq "flow" ? 0.0 : [shift_or 470.0]}]
-set_input_delay {*}$core -max $reset_delay [get_ports {rst_n prach_pwr_good}]
-set_input_delay {*}$core -min 0.0          [get_ports {rst_n prach_pwr_good}]
-set_input_delay {*}$axil -max $reset_delay [get_ports axil_rst_n]
-set_input_delay {*}$axil -min 0.0          [get_ports axil_rst_n]
+# The flow also counts that period from the clock edge, not from the mean
+# register arrival, so that the built tree's latency does not shorten it.
+if {$mode eq "flow"} {
+    set reset_delay 0.0
+    set core_reset  [list -clock clk]
+    set axil_reset  [list -clock axil_clk]
+} else {
+    set reset_delay [shift_or 470.0]
+    set core_reset  $core
+    set axil_reset  $axil
+}
+set_input_delay {*}$core_reset -max $reset_delay [get_ports {rst_n prach_pwr_good}]
+set_input_delay {*}$core_reset -min 0.0          [get_ports {rst_n prach_pwr_good}]
+set_input_delay {*}$axil_reset -max $reset_delay [get_ports axil_rst_n]
+set_input_delay {*}$axil_reset -min 0.0          [get_ports axil_rst_n]
 # In functional and BIST modes the resets reach only the asynchronous pins of
 # their synchronizers and prach_pwr_good only its synchronizer's first stage,
 # so each is bounded to one period of its clock and has no hold check. In the

@@ -140,10 +140,10 @@ separate nets in the layout and in LVS, and VSS is shared.
 
 Bumps lie on a 50 um grid with a 16 um footprint, centred on the die's
 middle column (x = 357.561 um) and on the spine's centre line
-(y = 132.57 um), and only where the whole footprint is on the die.
+(y = 135.0 um), and only where the whole footprint is on the die.
 ``flow/prach_top/bumps.tcl`` places them by this rule on the floorplan's
 grid and writes the bump list and the supply sources for ``signoff``
-(``flow/prach_top/power_sources.toml``). For the 715.122 x 265.14 um die
+(``flow/prach_top/power_sources.toml``). For the 715.122 x 270.0 um die
 there are 13 columns at x = 57.561 + 50 i um (i = 0 to 12) and the five rows
 of the next table. Nets alternate along every row, and the partition rows
 form a checkerboard.
@@ -151,11 +151,11 @@ form a checkerboard.
 =====  ==========  ================  ==================  ==============================
 Row    y (um)      Over              First bump (west)   Bumps
 =====  ==========  ================  ==================  ==============================
-+2     232.57      upper partitions  VSS                 6 VDD_PRACH, 7 VSS
-+1     182.57      upper partitions  VDD_PRACH           7 VDD_PRACH, 6 VSS
-0      132.57      spine             VSS                 6 VDD, 7 VSS
--1     82.57       lower partitions  VDD_PRACH           7 VDD_PRACH, 6 VSS
--2     32.57       lower partitions  VSS                 6 VDD_PRACH, 7 VSS
++2     235.0       upper partitions  VSS                 6 VDD_PRACH, 7 VSS
++1     185.0       upper partitions  VDD_PRACH           7 VDD_PRACH, 6 VSS
+0      135.0       spine             VSS                 6 VDD, 7 VSS
+-1     85.0        lower partitions  VDD_PRACH           7 VDD_PRACH, 6 VSS
+-2     35.0        lower partitions  VSS                 6 VDD_PRACH, 7 VSS
 =====  ==========  ================  ==================  ==============================
 
 That gives 65 bumps: 6 VDD, 26 VDD_PRACH and 33 VSS. VDD and its VSS reach

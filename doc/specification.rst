@@ -462,25 +462,29 @@ column pitch        partition width + 12, down to the 0.576 um grid     179.136
 channel             column pitch - partition width (at most 12)         11.79
 west margin         5 um, up to the 0.576 um grid                       5.184
 south margin        5 um, up to the 0.27 um row                         5.13
-spine               112 rows of 0.27 um                                 30.24
+spine               130 rows of 0.27 um                                 35.1
 die width           2 x 5.184 + 4 x 167.346 + 3 x 11.79                 715.122
-die height          2 x 5.13 + 2 x 112.32 + 30.24                       265.14
+die height          2 x 5.13 + 2 x 112.32 + 35.1                        270.0
 ==================  ==================================================  =============
 
-The spine lies at y = 117.45 to 147.69 um with its centre line at
-132.57 um. The 0.576 um column grid is a common multiple of the M3, M5 and M7 pitches,
+The spine lies at y = 117.45 to 152.55 um with its centre line at
+135.0 um. The 0.576 um column grid is a common multiple of the M3, M5 and M7 pitches,
 so the pins of every partition fall on the top's tracks in both
 orientations. The partitions sit at x = 5.184, 184.32, 363.456 and 542.592
-um, the lower row at y = 5.13 and the upper row at y = 147.69.
+um, the lower row at y = 5.13 and the upper row at y = 152.55.
 
 The spine height is set by wires. About 490 horizontal wires cross any
 vertical cut of the spine: the pass-through bus (257), the tone broadcast
 (80), the configuration fan-out (75), the profile sums toward the centre
 (70) and control. At half of the 34 M4 and M6 tracks a micron they need
-28.5 um, and 112 rows (30.24 um) also hold the 257 pass-through pins on
-every second M4 track (24.7 um). Rows fill the spine, y = 117.45 to
-147.69 um, and exist nowhere else, so the column channels and die margins
-hold only routing and supply straps.
+28.5 um, and the 257 pass-through pins use every second M4 track (24.7 um).
+The first layout had 112 rows (30.24 um), and global route overflowed 424
+edges or more at the spine centre, where the report FIFO and the centre
+channel's pins add their own wiring and the via stacks of the M5 straps take
+a quarter of the M2 and M4 tracks. With 130 rows (35.1 um) it routed with no
+overflow (run record *prach_top global route*), so the spine has 130 rows.
+Rows fill the spine, y = 117.45 to 152.55 um, and exist nowhere else, so the
+column channels and die margins hold only routing and supply straps.
 
 All top logic is in the spine. The tone broadcast has its first stage at the
 spine centre and its second stage as one copy for each column, which feeds
@@ -797,3 +801,25 @@ recorded yet, and the function and logic groups were not run on the routed
 database. The power figure counts the macros both by their Liberty power and
 by the configured macro figures, 51.3 mW in all, so it is not comparable with
 the estimate of section 8.2.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit a0e5f0c, the last commit that changed
+``rtl/``. The sign-off runs, the layouts of both levels and the figures of
+section 9 are made from it. A later change to ``rtl/`` needs a reason from a
+report, a review finding or a failing test, and is entered in the design
+review document with that reason.
+
+The outlines that the 53% utilization of section 6.1 gives are listed in the
+next table.
+
+=========  ==================  ==========================================
+Level      Outline (um)        Basis
+=========  ==================  ==========================================
+partition  167.346 x 112.32    core 165.186 x 110.16 at 53.0%, section 6.1
+top        715.122 x 270.0     eight partitions, spine and channels, 6.2
+=========  ==================  ==========================================
+
+Line and branch coverage of the frozen RTL is measured by ``signoff run
+--only coverage`` in every CI run, against the 90% bar of section 9.

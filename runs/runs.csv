@@ -13,3 +13,13 @@ prach_top 3_place (regions for lag sum and noise estimator),a0e5f0c,-3.1,-5.0,,,
 prach_corr 6_final (macro grids; port buffers keep the port net),b74e58c,21.2,0.0,0.01,0,0,5564.9,extracted per corner; hold at FF 0.01 ps at u_tone_buffer_a ce_in; insertion 191.7/141.7/114.1 ps SS/TT/FF; clock slew 50.8/40.9/37.3 ps
 prach_corr 5_1_grt (memory clocks one level up; slew and cap margin 20%),b74e58c,5.0,0.0,10.0,0,,5552.1,3 slew nets split; 32 hold buffers
 prach_corr 6_final (memory clocks one level up; slew and cap margin 20%),b74e58c,15.6,0.0,7.9,0,0,5552.1,insertion 193.8/143.3/115.4 ps SS/TT/FF; memories 161-168 ps at SS; clock slew 51.9/42.0/38.3 ps
+prach_top 3_place (routed partition views),fb13838,-4.5,-9.5,,,,4686.1,SS placement parasitics; 31646 cells; SLVT 4.6%; report FIFO region 0.6; check-top 0 failures
+prach_top 4_cts (stock insertion-delay split; trial on the abstract placement),fb13838,,,,,,,CTS-0036 inserted 0 delay buffers; outer partitions +63.5 to +66.5 ps SS and +58.5 to +61.2 FF off the register mean; axil_clk 149 ps before clk
+prach_top 4_cts (partition clock chains; root delays),fb13838,-32.3,-511.9,9.8,,,5022.6,m_rpt_tready to u_report.out_beat (FIFO over 220 um); partitions -5.5 to +16.2 ps SS; 1879 hold buffers
+prach_top 4_cts (report FIFO region 0.6; leaf outliers moved),fb13838,3.2,0.0,9.9,,,4950.2,clk mean 501.5/378.8/310.6 ps SS/TT/FF; partitions -7.1 to +22.6 ps SS; port registers -22.9 to +24.0 ps; register clock slew 52.3 ps TT; 34293 cells; SLVT 4.9%
+prach_top 5_1_grt (layer reserve 25%),fb13838,,,,6745,,,two rounds only; overflow M2 2691 M4 2898 M6 379 at the spine centre x 350-375 um
+prach_top 5_1_grt (reserve 15% M2 and 5% above),fb13838,,,,,,,not converged after 30 rounds and a second series without clock NDR; stopped
+prach_top 4_cts (report FIFO region 0.4; lag sums south half),fb13838,-17.7,-59.9,10.0,,,4963.5,isolated to scan_out[6] through the clamp enable tree; partitions -7.5 to +21.5 ps SS; 1817 hold buffers
+prach_top 5_1_grt (report FIFO region 0.4),fb13838,,,,654,,,diagnostic route with congestion allowed; not converged in the flow's 30 rounds
+prach_top 4_cts (spine 130 rows; private build),fb13838,6.9,0.0,9.9,,,5057.2,partitions -3.7 to +18.2 ps SS and -5.6 to +20.9 FF; port and boundary registers -24.9 to +33.8 ps; 2150 hold buffers; 34673 cells; SLVT 4.7%
+prach_top 5_1_grt (spine 130 rows; private build),fb13838,5.1,,,0,,,zero overflow after 9 extra rounds; layer reserve 15% M2 and 5% above; setup after repair at SS with global route parasitics; hold repair of 1533 endpoints stopped with the run

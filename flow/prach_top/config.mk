@@ -2,7 +2,7 @@
 # config.mk  ORFS settings for the prach_top level
 # ----------------------------------------------------------------------------
 
-TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 export COMMON_FLOW := $(PROJECT_ROOT)/flow/common
 
@@ -13,9 +13,10 @@ export PLATFORM        = asap7
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# The partition's abstract: LEF and one Liberty a corner. The die and every
-# position below follow from the LEF's outline.
-CORR_ABSTRACT ?= $(PROJECT_ROOT)/build/prach_corr/abstract
+# The partition's LEF and one Liberty a corner, from the routed partition's
+# hand-off views unless rules.mk names the placement abstract. The die and
+# every position below follow from the LEF's outline.
+CORR_ABSTRACT ?= $(PROJECT_ROOT)/build/prach_corr/views
 export CORR_LEF        = $(CORR_ABSTRACT)/prach_corr.lef
 export ADDITIONAL_LEFS = $(CORR_LEF)
 export ADDITIONAL_LIBS = $(CORR_ABSTRACT)/prach_corr_slow.lib
@@ -32,6 +33,8 @@ export VERILOG_FILES        = $(TOP_MODULES)
 export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 TOP_SDC ?= $(PROJECT_ROOT)/constraints/prach_top.sdc
 export SDC_FILE             = $(TOP_SDC)
+# SDC_FILE is unset from the clock tree on; the back-end hooks read this.
+export STAGE_SDC            = $(TOP_SDC)
 
 export CORNER                 = WC
 export ABC_CLOCK_PERIOD_IN_PS = 941
@@ -75,6 +78,8 @@ export ENABLE_DPO            = 0
 # Repair buffers of the nets that cross the channels and partitions land off
 # the rows; the legalizer may carry them up to 500 rows into the spine.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 500}
+# ORFS erases DETAIL_PLACEMENT_ARGS from the later stages; their hooks read this.
+export TOP_LEGALIZE_ARGS     = $(DETAIL_PLACEMENT_ARGS)
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export SCAN_CHAINS           = clk 2 axil_clk 1
@@ -85,3 +90,69 @@ export SKIP_REPORT_METRICS   = 1
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder clocks the registers alone; clock_balance.tcl then drives
+# each partition's clock pin ahead of their mean arrival by the partition's
+# insertion delay (max_clock_tree_path in its Liberty). Repair waits for
+# POST_CTS_TCL, which reads the SDC again on the built tree, so that port
+# delays count from the mean register arrival.
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# Extraction read hold at FF a few ps under global route's estimate in the
+# partition, so both levels repair hold to 10 ps.
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+
+# Global route's repair judges slew and load on its own estimate, which read
+# under the extracted figures in the partition.
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/grt_layers.tcl
+
+# grt_repair.tcl repairs in place of the stock step, with the top's reach
+# for the legalizer.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW)/grt_repair.tcl
+
+# ASAP7 has no antenna rules.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_spef.tcl
+
+# The partition's own GDS is merged in. It holds the register files, whose
+# kit GDS is empty.
+export ADDITIONAL_GDS        = $(CORR_ABSTRACT)/prach_corr.gds
+export GDS_ALLOW_EMPTY       = fake.*
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# An edited hook reruns its stage and every one after it.
+$(RESULTS_DIR)/2_1_floorplan.odb:     $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/post_floorplan.tcl \
+                                      $(COMMON_FLOW)/scan_replace.tcl
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/placer_rows.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb:      $(TOP_FLOW)/post_global_place.tcl $(COMMON_FLOW)/scan_stitch.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb:      $(TOP_FLOW)/post_detail_place.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_balance.tcl \
+                            $(COMMON_FLOW)/macro_clock_pins.tcl $(COMMON_FLOW)/port_buffers.tcl \
+                            $(COMMON_FLOW)/stage_report.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(TOP_FLOW)/grt_layers.tcl $(TOP_FLOW)/grt_repair.tcl
+$(LOG_DIR)/6_report.log:    $(TOP_FLOW)/final_prepare.tcl $(TOP_FLOW)/final_spef.tcl

@@ -16,9 +16,12 @@ set ::fp(channel_max)    12.0
 # The spine carries about 490 horizontal wires across any vertical cut: the
 # pass-through bus (257), the tone broadcast (80), the configuration fan-out
 # (75), the profile sums toward the centre (70) and control. At half of the
-# 34 M4 and M6 tracks a micron that needs 28.5 um; 112 rows give 30.24 um and
-# also hold the 257 pass-through pins on every second M4 track (24.7 um).
-set ::fp(spine_rows)     112
+# 34 M4 and M6 tracks a micron that needs 28.5 um. With 112 rows (30.24 um)
+# global route overflowed 424 edges at the centre, where the report FIFO and
+# the centre channel's pins add their own wiring and the M5 straps' via
+# stacks take a quarter of M2 and M4 every 2.7 um; 130 rows (35.1 um) routed
+# with none. The 257 pass-through pins use every second M4 track (24.7 um).
+set ::fp(spine_rows)     130
 
 set ::fp(bump_pitch)     50.0
 set ::fp(bump_size)      16.0

@@ -199,18 +199,26 @@ set spine_middle [expr {round(($row_low + $row_high) / 2.0 / $fp(row_height)) * 
 # path has only what the outside delay leaves (about 440 ps), so each side's
 # port registers stay in the spine half that faces their pins.
 steering_region ports_south [port_registers {s_tone_* s_axil_*}] $fp(center_x) $row_low $spine_middle 0.25
-steering_region ports_north [port_registers {m_rpt_*}] $fp(center_x) $spine_middle $row_high 0.25
+# The report pins' registers load from the FIFO entry that m_rpt_tready
+# selects, so the sixteen entries and their read multiplexer share the
+# north region. Left free, the entries spread over 220 um and the ready path
+# ran there and back (-32 ps after the clock tree). Packed to 0.6 over
+# 90 um, the spine's centre overflowed in global route, so the region fills
+# 0.4 over 135 um and the lag sum regions below keep to the south half.
+steering_region ports_north [lsort -unique [concat [port_registers {m_rpt_*}] [stage_cells {u_report.*}]]] \
+  $fp(center_x) $spine_middle $row_high 0.4
 
 # Lag sum
 # Each column sum is registered once more (hop) on its way to its half's
-# adder. The hop registers and the adder sit between the inner column and the
-# centre, so that the hop carries the 200 um wire in a cycle of its own and
-# both halves reach the total adder at the centre in 50 um.
+# adder. The hop registers and the adder sit in the spine's south half
+# between the inner column and the centre, so that the hop carries the
+# 200 um wire in a cycle of its own and both halves reach the total adder at
+# the centre in 50 um.
 set sum_offset [expr {$fp(column_pitch) / 3.0}]
 steering_region sum_west [stage_cells {u_profile_sum.hop_data?0?* u_profile_sum.hop_data?1?* u_profile_sum.half_data?0?*}] \
-  [expr {$fp(center_x) - $sum_offset}] $row_low $row_high 0.5
+  [expr {$fp(center_x) - $sum_offset}] $row_low $spine_middle 0.5
 steering_region sum_east [stage_cells {u_profile_sum.hop_data?2?* u_profile_sum.hop_data?3?* u_profile_sum.half_data?1?*}] \
-  [expr {$fp(center_x) + $sum_offset}] $row_low $row_high 0.5
+  [expr {$fp(center_x) + $sum_offset}] $row_low $spine_middle 0.5
 
 # Noise estimator
 # About 1,000 um2 with no partition pin; left free it spread over 440 um of
@@ -218,3 +226,4 @@ steering_region sum_east [stage_cells {u_profile_sum.hop_data?2?* u_profile_sum.
 # is placed whole just west of the lag sum.
 set noise_cells [stage_cells {u_noise_est.*}]
 steering_region noise $noise_cells [expr {$fp(center_x) - 2.0 * $sum_offset - 20.0}] $row_low $row_high 0.5
+

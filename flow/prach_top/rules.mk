@@ -12,9 +12,35 @@ TOP_THREADS := 6
 # DFFHQx4 has no scan twin; only the command line can add to the platform's list.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# The top is built on the routed partition's hand-off views. early-top reads
+# the placement abstract instead, because CI checks the top before the
+# partition is routed; any target can be given TOP_CORR_VIEWS=abstract.
+TOP_CORR_VIEWS ?= views
+TOP_CORR_DIR    = $(abspath $(BUILD))/prach_corr/$(TOP_CORR_VIEWS)
+TOP_VIEW_FILES := $(addprefix $(abspath $(BUILD))/prach_corr/views/, \
+                    prach_corr.lef prach_corr_slow.lib prach_corr_typ.lib prach_corr_fast.lib)
+
+early-top: TOP_CORR_VIEWS = abstract
+
+# views-corr runs only when a view is missing or older than the partition's
+# final database, so up-to-date views never start the partition flow.
+$(TOP_VIEW_FILES) &: $(wildcard $(abspath $(BUILD))/prach_corr/6_final.odb)
+	$(MAKE) --no-print-directory views-corr
+
+corr-views-top:
+	if [ "$(TOP_CORR_VIEWS)" = abstract ]; then \
+	    $(MAKE) --no-print-directory abstract-corr; \
+	else \
+	    $(MAKE) --no-print-directory $(TOP_VIEW_FILES); \
+	fi
+
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/prach_top/config.mk) \
+	CORR_ABSTRACT=$(TOP_CORR_DIR) \
 	WORK_HOME=$(TOP_BUILD) \
 	RESULTS_DIR=$(TOP_BUILD) \
 	LOG_DIR=$(TOP_BUILD)/logs \
@@ -23,14 +49,15 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: synth-top floorplan-top place-top check-top bumps-top ir-top timing-top image-top clean-top
+.PHONY: corr-views-top synth-top floorplan-top place-top check-top bumps-top ir-top timing-top image-top clean-top
+.PHONY: cts-top clock-top grt-top route-top final-top
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 # Each stage leaves its database in build/prach_top; ORFS reruns only the
 # stages whose inputs changed.
-synth-top: abstract-corr
+synth-top: corr-views-top
 	$(TOP_ORFS) synth
 
 floorplan-top: synth-top
@@ -45,6 +72,60 @@ check-top:
 	    RUN_LOG_NAME_STEM=3_check CHECK_ODB=$(TOP_BUILD)/3_place.odb \
 	    CHECK_REPORT=$(TOP_BUILD)/reports/3_check.txt MACRO_ORIENTATIONS='R0 MX'
 	@cat $(TOP_BUILD)/reports/3_check.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# TOP_BACKEND_FROM names the target that brings the placed database; an
+# empty value starts from the one in place.
+TOP_BACKEND_FROM ?= place-top
+TOP_CORNERS       = WC TC BC
+TOP_CORR_LIB_WC   = $(TOP_CORR_DIR)/prach_corr_slow.lib
+TOP_CORR_LIB_TC   = $(TOP_CORR_DIR)/prach_corr_typ.lib
+TOP_CORR_LIB_BC   = $(TOP_CORR_DIR)/prach_corr_fast.lib
+
+cts-top: $(TOP_BACKEND_FROM)
+	$(TOP_ORFS) cts
+	$(MAKE) --no-print-directory clock-top TOP_CLOCK_STEM=4_cts
+
+# Clock balance and slack, one session for each corner, written again only
+# when the database is newer. After the final report the extracted
+# parasitics are read.
+TOP_CLOCK_STEM    ?= 4_cts
+TOP_CLOCK_REPORTS  = $(foreach c,$(TOP_CORNERS),$(TOP_BUILD)/reports/$(TOP_CLOCK_STEM)_$(c)_summary.txt)
+
+clock-top: $(TOP_CLOCK_REPORTS)
+	cat $^
+
+$(TOP_BUILD)/reports/4_cts_%_summary.txt: $(TOP_BUILD)/4_cts.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
+	    RUN_LOG_NAME_STEM=4_cts_clock_$* CLOCK_CORNER=$* CLOCK_STEM=4_cts \
+	    CLOCK_ODB=$(TOP_BUILD)/4_cts.odb CLOCK_SPEF= CLOCK_BLOCK_LIBS=$(TOP_CORR_LIB_$*)
+
+$(TOP_BUILD)/reports/6_final_%_summary.txt: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
+	    RUN_LOG_NAME_STEM=6_final_clock_$* CLOCK_CORNER=$* CLOCK_STEM=6_final \
+	    CLOCK_ODB=$(TOP_BUILD)/6_final.odb CLOCK_SPEF=$(TOP_BUILD)/6_final.spef \
+	    CLOCK_BLOCK_LIBS=$(TOP_CORR_LIB_$*)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Global route is judged on its own (overflow and slack) before the
+# detailed router starts.
+grt-top: cts-top
+	$(TOP_ORFS) grt
+	grep -A14 "Final congestion report" $(TOP_BUILD)/logs/5_1_grt.log | tail -14
+
+route-top: grt-top
+	$(TOP_ORFS) route
+
+# ----------------------------------------------------------------------------
+# Fill, final report and GDS
+# ----------------------------------------------------------------------------
+final-top: route-top
+	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory clock-top TOP_CLOCK_STEM=6_final
 
 # ----------------------------------------------------------------------------
 # Power grid figures
@@ -72,11 +153,17 @@ timing-top:
 	    TIMING_REPORT=$(TOP_BUILD)/reports/3_timing.txt
 	@cat $(TOP_BUILD)/reports/3_timing.txt
 
-# QT_QPA_PLATFORM=offscreen lets the headless renderer run without a display.
+# One picture a stage: IMAGE_STAGE floorplan (2_floorplan.odb) or route
+# (6_final.odb). QT_QPA_PLATFORM=offscreen lets the renderer run without a
+# display; 64 colours keep a routed picture near 100 kB.
+TOP_IMAGE_STAGE ?= floorplan
+TOP_IMAGE_ODB    = $(TOP_BUILD)/$(if $(filter route,$(TOP_IMAGE_STAGE)),6_final,2_floorplan).odb
+
 image-top:
-	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/image.tcl) \
-	    RUN_LOG_NAME_STEM=image IMAGE_ODB=$(TOP_IR_ODB) \
-	    IMAGE_OUT=$(TOP_BUILD)/reports/floorplan.png
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_IMAGE_ODB) IMAGE_STAGE=$(TOP_IMAGE_STAGE) IMAGE_WIDTH=1400 \
+	    IMAGE_OUT=$(TOP_BUILD)/reports/$(TOP_IMAGE_STAGE)_full.png \
+	    taskset -c $(TOP_CPUS) openroad -no_splash -gui flow/prach_top/image.tcl
+	convert $(TOP_BUILD)/reports/$(TOP_IMAGE_STAGE)_full.png -colors 64 PNG8:$(TOP_BUILD)/reports/$(TOP_IMAGE_STAGE).png
 
 clean-top:
 	rm -rf $(TOP_BUILD)

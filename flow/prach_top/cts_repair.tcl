@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# cts_repair.tcl  port buffers and timing repair on the top's tree
+# ----------------------------------------------------------------------------
+# POST_CTS_TCL, with SKIP_CTS_REPAIR_TIMING = 1.
+
+source $::env(COMMON_FLOW)/stage_report.tcl
+
+# Output ports
+source $::env(COMMON_FLOW)/port_buffers.tcl
+
+# Partition clock chains and root delays
+source $::env(TOP_FLOW)/clock_balance.tcl
+global_connect
+detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
+
+# ----------------------------------------------------------------------------
+# Port budgets from the built tree
+# ----------------------------------------------------------------------------
+# The SDC counts port delays from the mean register arrival once the tree
+# exists.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+estimate_parasitics -placement
+stage_report 4_1_cts_built
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+stage_report 4_cts

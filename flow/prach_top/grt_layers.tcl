@@ -1,0 +1,16 @@
+# ----------------------------------------------------------------------------
+# grt_layers.tcl  global route layers and capacity of the top
+# ----------------------------------------------------------------------------
+# PRE_GLOBAL_ROUTE_TCL. The floorplan stored the platform's settings in the
+# database, so they are replaced here, where the router reads them.
+
+# Every east-west bus of the top crosses the spine's centre, where the report
+# FIFO, the port registers and the pins of the centre channel meet. With the
+# platform's 25% reserve on every layer the router overflowed 6,745 edges
+# there after two rounds, with 20% on M2 and 5% above 635. M2 keeps 15% for
+# the cells' pins and the layers above 5%; at 112 spine rows even this has
+# not reached zero overflow.
+set_global_routing_layer_adjustment M2    0.15
+set_global_routing_layer_adjustment M3-M7 0.05
+set_routing_layers -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
