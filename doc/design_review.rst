@@ -129,8 +129,8 @@ the *Ulexite-PRACH specification*, section 9.2, gives the twelve lists that
        SAFE_OFF isolates the partitions and sets a sticky error. Isolation
        clears the top's partition-facing state and closes every open
        occasion with an aborted summary.
-     - ``power`` on RTL, power-cycle simulation on the final netlists (not
-       built yet)
+     - ``power`` on RTL, ``make power-cycle-sim`` on the netlists (fails
+       after power-up, section 3)
    * - DR-11
      - medium
      - With TLAST as the only framing, a missing TLAST shifts a stream one
@@ -229,3 +229,47 @@ table.
        held or in flight, and the partitions are on. RUN = 1 refused while
        BIST runs.
      - ``bist``
+
+3 Findings from the layout runs
+===============================
+
+The layout and netlist runs gave three findings that changed the plan or
+remain open. They are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 40 33 20
+
+   * - Id
+     - Finding
+     - Action
+     - Source
+   * - LR-01
+     - With a 112-row spine (30.24 um), global route of the top overflowed
+       424 edges or more at the spine centre, where the report FIFO, the
+       centre channel's pins and the via stacks of the M5 straps meet the
+       east-west buses.
+     - The spine has 130 rows (35.1 um) and the die is 715.122 x 270.0 um.
+       Global route then has no overflow.
+     - run record *prach_top global route*
+   * - LR-02
+     - The tree builder put the eight partition clock pins on a macro tree
+       balanced with the register tree only on average, leaving the outer
+       columns 59 to 67 ps late against the 47 ps window of DR-07.
+     - The partition clock pins are fed by one buffer chain a column, built
+       after the register tree and delayed by the partition's insertion
+       delay at SS.
+     - run record *prach_top clock tree on the routed partition views*
+   * - LR-03
+     - In four-state netlist simulation the first occasion after a
+       partition power-up gives every profile unknown. The table logic of
+       ``u_zc_gen`` reads its unreset recursion registers (phase, step,
+       held root) in the start cycle, where the start signal masks them in
+       any two-state state but not in four-state models. From nine random
+       two-state start states the partition netlist gave profiles equal to
+       the RTL's, bit for bit.
+     - Open. No silicon fix is needed. The netlist check stays failing until
+       the bench starts those 45 registers at known values or the RTL resets
+       them.
+     - ``make power-cycle-sim``
+

@@ -754,16 +754,67 @@ runs at 5 ns through every chain of both levels.
 BIST is started over AXI4-Lite and runs March C- over the seven macros of
 every partition at once, in about 10,900 cycles. The ``bist`` run checks it on
 RTL, and the controller was seen to fail on a stuck bit in each macro type.
-It must also pass on the final netlists.
+``make bist-final-sim`` repeats the start on the final netlists of both
+levels, with the memories as ``rtl/models``. A start while the partitions are
+isolated must get SLVERR. After power-up the start must get OKAY, BIST_BUSY
+must read 1 at least once, and the run ends with STATUS[7:0] = 0xA0 and
+BIST_RESULT = 0x0000FF00.
 
 9.6 Power cycle
 ---------------
 
-The power-cycle simulation runs the ``power`` run on the final netlists, with
-the partitions' outputs forced unknown while isolation holds. The top's
-outputs and the pass-through bus must stay known and correct, and after
-power-up and reset an occasion must report the reference model's preambles.
-The run exists on RTL. The netlist run is not built yet.
+``make power-cycle-sim`` runs the power cycle on the final netlists: the
+top's netlist with all eight partitions as the partition's final netlist and
+the memories as ``rtl/models``. The switched rail is modelled by the bench.
+While it is off, every output of every partition instance is forced unknown,
+and every register and memory word of the partitions is made unknown through
+the cell's notifier, so that no state survives. The rail comes back with the
+same loss of state. The steps and their expected results are given in the
+next table, for the case ``shift_change``.
+
+==================================  =============================================
+Step                                Expected
+==================================  =============================================
+occasion 0 started, occasion 1's    none
+tones half received
+CONTROL = 0, POWER_CONTROL = 0x3,   STATUS = 0x87, then the rail is off and
+STATUS polled to SAFE_OFF           ``prach_pwr_good`` falls
+rail off, 200 cycles                STATUS = 0x07, aborted summary of
+                                    occasion 0 with bit 39 and generation 1
+rail on, power-good, POWER_CONTROL  STATUS = 0x87, then 0x80 no earlier than 40
+= 0                                 cycles after the write
+occasion 1 started, occasion 2's    none
+tones partly received
+``prach_pwr_good`` falls            partition reset and clamps 3 cycles later,
+                                    then the rail is off
+rail off, 200 cycles                STATUS = 0x0F, POWER_CONTROL[0] = 1,
+                                    RUN = 0, aborted summary with bits 39 and 38
+rail on, power-good,                STATUS = 0x8F, then 0x87, then 0x80
+POWER_STATUS_CLEAR = 0x8,
+POWER_CONTROL = 0
+torn tones drained, one occasion    report beats equal to the reference model's
+                                    group 2, renumbered to occasion 2 and
+                                    generation 5
+==================================  =============================================
+
+In every cycle ``pt_out_data`` and ``pt_out_valid`` must equal the inputs of
+two cycles before, and every control output must be known. While the rail is
+off every top output must be known, ``s_tone_tready`` must be 0 and every
+partition output must be unknown at its clamp. After each power-up every
+functional partition output must be known once the clamps open.
+
+The simulator is Icarus Verilog, four-state, with the kit's cell models
+reduced to their function sections. The run takes about 8,000 ``clk`` cycles,
+and the full netlist of about 374,000 cells simulates at about 3.2 cycles a
+second on one core. The plusargument ``+rail_off_early`` turns the rail off
+before isolation, against the order of the integration notes, and must make
+the run fail.
+
+On the placed top with the final partitions both power-downs gave the
+expected STATUS sequence and aborted summaries, and the first occasion after
+the second power-up gave every profile unknown. The cause is four-state
+pessimism in the table logic of ``u_zc_gen``, entered as LR-03 in the
+design review document, and the check stays failing.
 
 9.7 Static IR
 -------------
@@ -775,32 +826,27 @@ floorplan estimate of section 8.4 comes first.
 9.8 Routed partition
 --------------------
 
-The first routed partition is described in the run record *prach_corr
-routing and first sign-off* (``runs/prach_corr_route.rst``), sections 2 and
-3. It was routed from the placement made before each macro had its own M5
-straps. Its extracted results at sign-off are given in the next table.
+The partition is signed off. ``signoff run`` on the layout of commit fb13838
+ended in SIGNOFF PASS with 28 checks, and its figures stand in
+``runs/signoff.csv``. The main ones are given in the next table, from the run
+record *prach_corr sign-off*.
 
 =================================  ======================
 Figure                             Result
 =================================  ======================
-setup WNS at SS                    +22.0 ps
-hold WNS at FF                     +2.2 ps
-clock arrival at SS, TT, FF        193.4, 143.2, 115.5 ps
-clock skew                         14.9 ps
-cells, cell area                   41,487, 5,534.9 um2
-power, macros counted twice        74.3 mW
+setup slack at SS                  +15.6 ps
+hold slack at FF                   +7.9 ps
+clock arrival at SS, TT, FF        193.8, 143.3, 115.4 ps
+clock skew                         26.9 ps
+static IR                          0.216%
+cells placed, cell area            42,139, 5,570.9 um2
+utilization                        53.9%
+power at TT, macros counted twice  74.4 mW
 =================================  ======================
 
-Two sign-off groups failed on that database. The ``electrical`` group found
-``scan_out[2]`` and ``scan_out[3]`` driven by a flop that also feeds logic,
-with no buffer. The ``ir`` group found 4.4 mV on VDD and 4.05 mV on VSS at
-``u_idft/u_delay_64/u_macro``, above the partition's 0.30% share. The flow
-now buffers every such output port, runs hold repair to a 10 ps margin and
-gives each macro its own M5 straps. No routed result on those changes is
-recorded yet, and the function and logic groups were not run on the routed
-database. The power figure counts the macros both by their Liberty power and
-by the configured macro figures, 51.3 mW in all, so it is not comparable with
-the estimate of section 8.2.
+The power figure counts the macros both by their Liberty power and by the
+configured macro figures, 51.3 mW in all, so it is not comparable with the
+estimate of section 8.2.
 
 10 RTL freeze
 =============
