@@ -35,9 +35,10 @@ Every gate simulation of the synthesized top stopped at time 0::
 In this run the partitions are their RTL inside the top's netlist, and the
 simulation starts every register at a random value or at one. The
 assertion is gated by the partition's synchronized reset, whose chain starts
-at the same random value, and the clock tree's buffers give the partition
-clock a rising edge at time 0 before any reset has acted. The assertion has
-no effect on the netlist. The cause was read from the log and not tried.
+at that value too. The failure comes at time 0, before the bench's first
+rising edge of ``clk``, so an edge on the partition's clock net at time 0,
+before any reset has acted, would explain it. That reading was not tried.
+The assertion has no effect on the netlist.
 
 3 What went unchecked
 ---------------------
