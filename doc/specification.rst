@@ -758,7 +758,9 @@ RTL, and the controller was seen to fail on a stuck bit in each macro type.
 levels, with the memories as ``rtl/models``. A start while the partitions are
 isolated must get SLVERR. After power-up the start must get OKAY, BIST_BUSY
 must read 1 at least once, and the run ends with STATUS[7:0] = 0xA0 and
-BIST_RESULT = 0x0000FF00.
+BIST_RESULT = 0x0000FF00. On the top's clock-tree netlist with the final
+partitions it passed, and it failed with a stuck read bit in a copy of the
+two-port 64 x 64 model (run record *Power cycle and BIST on the netlists*).
 
 9.6 Power cycle
 ---------------
