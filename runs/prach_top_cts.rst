@@ -175,6 +175,16 @@ and -5.6 to +20.9 ps (FF) from it, port and boundary registers -24.9 to
 +33.8 ps, and axil_clk +15.7 ps. The worst register or partition clock pin
 slew was 61.6 ps at SS; its TT figure was not read in a session of its own.
 
+The clock-tree database of the 130-row spine, rebuilt by ``make final-top``
+from the committed scripts, is shown below: the partitions in their two rows,
+the top's cells in the spine, and the straps over the channels. Its one-corner
+reports read setup -11.3 ps (TNS -121.7 ps) at SS with placement parasitics,
+hold +7.9 ps at FF, register spread 58.8 ps at SS, and the partitions within
+-3.7 to +18.2 ps of the register mean.
+
+.. image:: prach_top_cts.png
+   :width: 700
+
 4 What failed or went unchecked
 -------------------------------
 
@@ -190,4 +200,4 @@ through the clamp enable tree to scan_out[6] (-17.7 ps): the enable reaches
 all 368 clamps, and the partition scan outputs leave on the south edge below
 the west channel, 117 um from the spine. The clock's mean latency is 501 ps at SS, so the 5% derates cost
 each port path about 50 ps between the reference register and the capturing
-one. The flat timing of the top with the partitions' netlists was not run.
+one. The flat timing of the top with the partitions' netlists is in the README's open items.
