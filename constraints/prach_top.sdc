@@ -136,14 +136,19 @@ set_output_delay {*}$axil -min 0.0              [get_ports {scan_out[2]}]
 # therefore gives the three ports no outside delay: a whole period from the
 # pin keeps repair off those paths, as case analysis does in the functional
 # modes.
-# The flow also counts that period from the clock edge, not from the mean
-# register arrival, so that the built tree's latency does not shorten it.
+# Where a reset is bounded by set_max_delay -ignore_clock_latency (flow, func
+# and mbist), its outside delay counts from the clock edge, not from the mean
+# register arrival: a reference pin would add the tree's latency to the
+# arrival, which the bound then leaves out of the required time.
 if {$mode eq "flow"} {
     set reset_delay 0.0
+} else {
+    set reset_delay [shift_or 470.0]
+}
+if {$mode in {flow func mbist}} {
     set core_reset  [list -clock clk]
     set axil_reset  [list -clock axil_clk]
 } else {
-    set reset_delay [shift_or 470.0]
     set core_reset  $core
     set axil_reset  $axil
 }
@@ -160,12 +165,14 @@ if {$mode in {flow func mbist}} {
     set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
     set_false_path -hold -from [get_ports {rst_n axil_rst_n prach_pwr_good}]
 }
-# Flow: a reset forces the valid and ready outputs low at once, as the
-# interface requires, and with test_mode free that path runs from the reset
-# pins through the bypass straight to these outputs. The assertion is
-# asynchronous to both clocks, so it is not timed against them; the release
-# comes from the synchronizers' registers and stays timed.
-if {$mode eq "flow"} {
+# Flow and capture: a reset forces the valid and ready outputs low at once, as
+# the interface requires, and with test_mode free or high that path runs from
+# the reset pins through the bypass straight to these outputs. The assertion
+# is asynchronous to both clocks, so it is not timed against them; the release
+# comes from the synchronizers' registers and stays timed. The bench's port
+# monitors check these outputs low in every cycle that either reset is
+# asserted.
+if {$mode in {flow capture}} {
     set reset_gated_outputs [get_ports {s_tone_tready m_rpt_tvalid s_axil_awready s_axil_wready
                                         s_axil_arready s_axil_bvalid s_axil_rvalid}]
     set_false_path -from [get_ports {rst_n axil_rst_n}] -to $reset_gated_outputs

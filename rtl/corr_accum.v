@@ -349,14 +349,35 @@ module corr_accum (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+    // Armed by the first reset, as in prach_corr: before it the registers
+    // hold their start values, which no check can judge. The banks' own
+    // read-while-written checks stand here, since the register file wrapper
+    // has no reset to arm them.
+    reg assertions_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (!reset_n)
+            assertions_armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && assertions_armed) begin
             tag_queue_overflow: assert (!(tag_push && (tag_count == 3'd4)));
             tag_queue_underflow: assert (!(idft_first && (tag_count == 3'd0)));
             bank_written_before_combined: assert ((bank_written & bank_unread) == 3'b000);
             combine_meets_accumulate: assert (!(combine_read && accumulate_read));
             power_sample_missing: assert (!sample_active || power_valid);
             power_first_misplaced: assert (power_first == (sample_active && (sample_position == 8'd0)));
+            bank_minus_read_while_written: assert (bist_mode || !(read_enable_minus && write_enable_minus &&
+                                                                  (read_address_minus == write_address)));
+            bank_zero_read_while_written:  assert (bist_mode || !(read_enable_zero && write_enable_zero &&
+                                                                  (read_address_zero == write_address)));
+            bank_plus_read_while_written:  assert (bist_mode || !(read_enable_plus && write_enable_plus &&
+                                                                  (read_address_plus == write_address)));
+            bist_read_while_written:       assert (!(bist_mode && (|bist_select) && bist_read && bist_write));
         end
     end
 

@@ -172,8 +172,17 @@ module corr_ctrl (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Armed by the first reset, as in prach_corr: before it the registers
+    // hold their start values, which no check can judge.
+    reg assertions_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (reset_n && occ_start)
+        if (!reset_n)
+            assertions_armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && assertions_armed && occ_start)
             start_during_occasion: assert (!running || occasion_end);
     end
 

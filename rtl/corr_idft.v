@@ -407,4 +407,25 @@ module corr_idft #(
 
     assign bist_error = delay_128_error | delay_64_error;
 
+    // ------------------------------------------------------------------------
+    // Assertions
+    // ------------------------------------------------------------------------
+    // Armed by the first reset: before it the address counters hold their
+    // start values, which no check can judge.
+    reg assertions_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            assertions_armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && assertions_armed && delay_enable && !bist_mode) begin
+            delay_128_read_while_written: assert (delay_128_read_address[6:0] != delay_128_write_address[6:0]);
+            delay_64_read_while_written:  assert (delay_64_read_address[5:0] != delay_64_write_address[5:0]);
+        end
+        if (rst_n && assertions_armed && bist_mode && (|bist_select))
+            delay_bist_read_while_written: assert (!(bist_read && bist_write));
+    end
+
 endmodule

@@ -510,8 +510,19 @@ module prach_corr #(
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Armed by the first reset. Before it the buffer controls and reset_n
+    // itself hold whatever the registers started with, so a check there
+    // would judge a state that no reset has set. The register drives only
+    // the assertions and leaves no logic after synthesis.
+    reg assertions_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (!reset_n)
+            assertions_armed <= 1'b1;
+    end
+
+    always @(posedge clk) begin
+        if (reset_n && assertions_armed) begin
             buffer_a_read_while_written: assert (!(write_enable_a && read_enable_a));
             buffer_b_read_while_written: assert (!(write_enable_b && read_enable_b));
             buffer_a_written_in_use: assert (!(write_enable_a && buffer_busy[0]));

@@ -63,13 +63,4 @@ module prach_rf_128x64 (
         bist_error <= bist_mode & bist_enable & bist_check & (read_data != {64{bist_expect}});
     end
 
-    // ------------------------------------------------------------------------
-    // Assertions
-    // ------------------------------------------------------------------------
-
-    always @(posedge clk) begin
-        if (macro_read_enable && macro_write_enable)
-            read_write_same_address: assert (macro_read_address != macro_write_address);
-    end
-
 endmodule
