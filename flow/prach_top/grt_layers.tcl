@@ -12,5 +12,11 @@
 # not reached zero overflow.
 set_global_routing_layer_adjustment M2    0.15
 set_global_routing_layer_adjustment M3-M7 0.05
-set_routing_layers -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The tree was built against M5's resistance (cts_prepare.tcl). Left free,
+# the router laid the clock nets mostly on M2 and M3, with 2.4 and 1.9 times
+# that resistance: the worst clock-pin slew rose from 156 to 356 ps and the
+# register arrivals spread from 59 to 134 ps. M4 to M7 keep it at or below
+# the estimate.
+set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
