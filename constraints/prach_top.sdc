@@ -131,48 +131,26 @@ set_output_delay {*}$axil -max [shift_or 470.0] [get_ports {scan_out[2]}]
 set_output_delay {*}$axil -min 0.0              [get_ports {scan_out[2]}]
 
 # Resets and power-good
-# In the flow test_mode is free, so the bounds below also cover the paths
-# through the synchronizers' bypass, which only capture mode uses. The flow
-# therefore gives the three ports no outside delay: a whole period from the
-# pin keeps repair off those paths, as case analysis does in the functional
-# modes.
-# Where a reset is bounded by set_max_delay -ignore_clock_latency (flow, func
-# and mbist), its outside delay counts from the clock edge, not from the mean
-# register arrival: a reference pin would add the tree's latency to the
-# arrival, which the bound then leaves out of the required time.
-if {$mode eq "flow"} {
-    set reset_delay 0.0
-} else {
-    set reset_delay [shift_or 470.0]
-}
-if {$mode in {flow func mbist}} {
-    set core_reset  [list -clock clk]
-    set axil_reset  [list -clock axil_clk]
-} else {
-    set core_reset  $core
-    set axil_reset  $axil
-}
-set_input_delay {*}$core_reset -max $reset_delay [get_ports {rst_n prach_pwr_good}]
-set_input_delay {*}$core_reset -min 0.0          [get_ports {rst_n prach_pwr_good}]
-set_input_delay {*}$axil_reset -max $reset_delay [get_ports axil_rst_n]
-set_input_delay {*}$axil_reset -min 0.0          [get_ports axil_rst_n]
-# In functional and BIST modes the resets reach only the asynchronous pins of
-# their synchronizers and prach_pwr_good only its synchronizer's first stage,
-# so each is bounded to one period of its clock and has no hold check. In the
-# test modes all three pass the synchronizers' bypass and are plain inputs.
-if {$mode in {flow func mbist}} {
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n prach_pwr_good}]
-    set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
-    set_false_path -hold -from [get_ports {rst_n axil_rst_n prach_pwr_good}]
-}
-# Flow and capture: a reset forces the valid and ready outputs low at once, as
-# the interface requires, and with test_mode free or high that path runs from
-# the reset pins through the bypass straight to these outputs. The assertion
-# is asynchronous to both clocks, so it is not timed against them; the release
-# comes from the synchronizers' registers and stays timed. The bench's port
-# monitors check these outputs low in every cycle that either reset is
-# asserted.
-if {$mode in {flow capture}} {
+# All three are asynchronous to both clocks in every mode. In the functional
+# and BIST modes each reaches only its synchronizer; in the test modes it
+# passes the synchronizers' bypass, and the tester changes it only while the
+# clocks are stopped. Each is therefore bounded to one period of its clock
+# from the pin, with no hold or removal check. The bound counts from the
+# clock edge, since -ignore_clock_latency leaves the tree's latency out of
+# the required time, and it replaces the 470 ps outside budget on every path.
+set_input_delay -clock clk      0.0 [get_ports {rst_n prach_pwr_good}]
+set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n prach_pwr_good}]
+set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
+set_false_path -hold -from [get_ports {rst_n axil_rst_n prach_pwr_good}]
+
+# Outside the functional and BIST modes test_mode is free or high, and a
+# reset then forces the valid and ready outputs low at once through the
+# bypass, as the interface requires. The assertion is asynchronous to both
+# clocks, so it is not timed against them; the release comes from the
+# synchronizers' registers and stays timed. The bench's port monitors check
+# these outputs low in every cycle that either reset is asserted.
+if {$mode in {flow shift capture}} {
     set reset_gated_outputs [get_ports {s_tone_tready m_rpt_tvalid s_axil_awready s_axil_wready
                                         s_axil_arready s_axil_bvalid s_axil_rvalid}]
     set_false_path -from [get_ports {rst_n axil_rst_n}] -to $reset_gated_outputs

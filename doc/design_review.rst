@@ -233,7 +233,7 @@ table.
 3 Findings from the layout runs
 ===============================
 
-The layout and netlist runs gave three findings that changed the plan or
+The layout and netlist runs gave five findings that changed the plan or
 remain open. They are listed in the next table.
 
 .. list-table::
@@ -272,4 +272,24 @@ remain open. They are listed in the next table.
        the bench starts those 45 registers at known values or the RTL resets
        them.
      - ``make power-cycle-sim``
+   * - LR-04
+     - The top's clock tree is built against M5's wire resistance, but
+       global route laid the clock nets mostly on M2 and M3, with 2.4 and
+       1.9 times that resistance. At global route the worst clock-pin slew
+       was 355.5 ps, the register arrivals at SS spread over 134.2 ps, and
+       the port registers reached -45.8 to +88.2 ps against the 47 ps
+       window of DR-07.
+     - Clock nets are routed on M4 to M7. At global route the slew is
+       180.1 ps on the same pin, the spread 68.2 ps, and the port registers
+       lie within -30.7 to +37.5 ps.
+     - run record *prach_top global and detailed route*
+   * - LR-05
+     - Gate simulation of the top starts every register at a random value,
+       the partitions' RTL included. Assertions gated by the synchronized
+       reset alone fired before any reset had acted, since that reset
+       itself starts at a random value.
+     - Each assertion block is armed by the first cycle of reset. The
+       register files' collision checks moved to the accumulator and IDFT
+       units, which hold the reset.
+     - sign-off gate simulation of ``prach_top``
 

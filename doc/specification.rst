@@ -95,8 +95,11 @@ reset from the synchronized reset, because no ASAP7 scan flop has an
 asynchronous reset. Only the reset and power-good synchronizers
 (``prach_sync``) use asynchronous flops, and they are kept off the scan
 chains. Each partition receives its reset from ``top_power_ctrl`` and
-synchronizes it again. Every synchronizer is bypassed by ``test_mode``. The
-behaviour of each reset alone and the minimum reset lengths are given in the
+synchronizes it again. Every synchronizer is bypassed by ``test_mode``. In
+``shift`` and ``capture`` the tester changes ``rst_n``, ``axil_rst_n`` and
+``prach_pwr_good`` only while the clocks are stopped, so in every mode the
+three are bounded to one period of their clock from the pin, with no hold or
+removal check. The behaviour of each reset alone and the minimum reset lengths are given in the
 interface document.
 
 3 Data formats and arithmetic

@@ -4,6 +4,10 @@
 include = "signoff/prach_top.limits.toml"
 design  = "designs/prach_top.json"
 
+# axil_clk is clk divided by two outside the block with rising edges
+# aligned, and the SDC times the two clocks together.
+related_clocks = [["clk", "axil_clk"]]
+
 # The partition's views: the routed hand-off views, or the placement
 # abstract for an early run before the partition is routed
 # (-D corr_views=build/prach_corr/abstract).
@@ -123,6 +127,26 @@ scheme = "synchroniser"
 from   = ["prach_pwr_good"]
 modes  = ["func", "mbist"]
 reason = "power-good from the board regulator, sampled by a two-flop synchronizer in the clk domain"
+
+# In the test modes test_mode bypasses all three synchronizers.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axil_rst_n", "prach_pwr_good"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset and power-good synchronizers, and the tester changes these inputs only while the clocks are stopped"
+
+# ------------------------------------------------------------------
+# Ports with fixed values or unused bits
+# ------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of BRESP and RRESP is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word on a word address, so byte address bits 1 and 0 are not decoded"
 
 # ------------------------------------------------------------------
 # Scan inserted by the flow
