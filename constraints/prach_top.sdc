@@ -140,8 +140,11 @@ set_output_delay {*}$axil -min 0.0              [get_ports {scan_out[2]}]
 # the required time, and it replaces the 470 ps outside budget on every path.
 set_input_delay -clock clk      0.0 [get_ports {rst_n prach_pwr_good}]
 set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
+# Core reset and power-good, one clk period from the pin
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n prach_pwr_good}]
+# AXI4-Lite reset, one axil_clk period from the pin
 set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
+# Asynchronous inputs, no hold or removal check
 set_false_path -hold -from [get_ports {rst_n axil_rst_n prach_pwr_good}]
 
 # Outside the functional and BIST modes test_mode is free or high, and a
@@ -153,6 +156,7 @@ set_false_path -hold -from [get_ports {rst_n axil_rst_n prach_pwr_good}]
 if {$mode in {flow shift capture}} {
     set reset_gated_outputs [get_ports {s_tone_tready m_rpt_tvalid s_axil_awready s_axil_wready
                                         s_axil_arready s_axil_bvalid s_axil_rvalid}]
+    # Reset assertion to the gated outputs, asynchronous
     set_false_path -from [get_ports {rst_n axil_rst_n}] -to $reset_gated_outputs
 }
 

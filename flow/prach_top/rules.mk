@@ -50,7 +50,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: corr-views-top synth-top floorplan-top place-top check-top bumps-top ir-top timing-top image-top clean-top
-.PHONY: cts-top clock-top grt-top route-top final-top
+.PHONY: cts-top clock-top grt-top route-top final-top eco-top
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -125,6 +125,27 @@ route-top: grt-top
 # ----------------------------------------------------------------------------
 final-top: route-top
 	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory clock-top TOP_CLOCK_STEM=6_final
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+# Slew, setup and hold misses left by detailed route are repaired on the
+# routed database with the final report's extraction, and fill, the final
+# report and the GDS are made again. The routed start is kept as
+# 5_eco_start.*, and each attempt begins from it; 5_eco.done marks success.
+eco-top: final-top
+	if [ ! -f $(TOP_BUILD)/5_eco.done ]; then \
+	    if [ ! -f $(TOP_BUILD)/5_eco_start.odb ]; then \
+	        cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/5_eco_start.spef && \
+	        cp $(TOP_BUILD)/5_route.odb  $(TOP_BUILD)/5_eco_start.odb || exit 1; \
+	    fi; \
+	    cp $(TOP_BUILD)/5_eco_start.odb $(TOP_BUILD)/5_route.odb && \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	        ECO_SPEF=$(TOP_BUILD)/5_eco_start.spef && \
+	    $(TOP_ORFS) do-finish do-gds && \
+	    touch $(TOP_BUILD)/5_eco.done || exit 1; \
+	fi
 	$(MAKE) --no-print-directory clock-top TOP_CLOCK_STEM=6_final
 
 # ----------------------------------------------------------------------------
