@@ -75,6 +75,9 @@ global_route -end_incremental \
 # ----------------------------------------------------------------------------
 # Detailed route of the touched nets, fillers, supplies
 # ----------------------------------------------------------------------------
+# Four router threads: with six, the router's 16 GB met the memory that
+# sign-off and flat timing runs hold beside it, and the run was killed.
+set_thread_count 4
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
