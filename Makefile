@@ -11,7 +11,7 @@ export BUILD NUM_CORES
 
 .PHONY: all tables cases bench-top bench-corr early-corr early-top floorplan-check-corr ci
 
-all: views-corr eco-top
+all: views-corr final-top
 
 # ----------------------------------------------------------------------------
 # Generated sources
@@ -89,13 +89,13 @@ signoff-corr: views-corr
 	$(MAKE) --no-print-directory $(CORR_SIGNOFF_REPORT)
 	grep -q '"verdict": "PASS"' $(CORR_SIGNOFF_REPORT)
 
-signoff-top: eco-top
+signoff-top: final-top
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/prach_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/prach_top
 
 scan-final-corr: final-corr
 	$(MAKE) --no-print-directory scan-shift-corr SCAN_ODB_corr=$(abspath $(BUILD))/prach_corr/6_final.odb
 
-scan-final-top: eco-top
+scan-final-top: final-top
 	$(MAKE) --no-print-directory scan-shift-top SCAN_ODB_top=$(abspath $(BUILD))/prach_top/6_final.odb
 
 # ----------------------------------------------------------------------------

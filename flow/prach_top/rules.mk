@@ -134,6 +134,9 @@ final-top: route-top
 # routed database with the final report's extraction, and fill, the final
 # report and the GDS are made again. The routed start is kept as
 # 5_eco_start.*, and each attempt begins from it; 5_eco.done marks success.
+# Sign-off does not follow this stage yet: in its first run the router took
+# its changes over most of the die at the pace of a full route, and the run
+# was stopped before it ended.
 eco-top: final-top
 	if [ ! -f $(TOP_BUILD)/5_eco.done ]; then \
 	    if [ ! -f $(TOP_BUILD)/5_eco_start.odb ]; then \
