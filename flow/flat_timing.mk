@@ -20,6 +20,7 @@ FLAT_TOP_SPEF     ?= $(abspath $(BUILD))/prach_top/6_final.spef
 FLAT_CORR_NETLIST ?= $(abspath $(BUILD))/prach_corr/6_final.v
 FLAT_CORR_SPEF    ?= $(abspath $(BUILD))/prach_corr/6_final.spef
 FLAT_SDC          ?= $(abspath constraints/prach_top.sdc)
+FLAT_CORR_SDC     ?= $(abspath constraints/prach_corr.sdc)
 FLAT_SCRIPT       := $(abspath scripts/flat_timing.tcl)
 FLAT_PARTITIONS   := u_corr0 u_corr1 u_corr2 u_corr3 u_corr4 u_corr5 u_corr6 u_corr7
 
@@ -67,7 +68,7 @@ FLAT_PASSES  := $(FLAT_RUNS:%=$(FLAT_BUILD)/%.pass)
 # Missing inputs are left out of the prerequisites, so the script runs and
 # reports them rather than make.
 FLAT_INPUTS := $(wildcard $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_CORR_NETLIST) $(FLAT_CORR_SPEF) \
-                          $(FLAT_SDC) /opt/signoff/sdc.tcl) $(FLAT_SCRIPT)
+                          $(FLAT_SDC) $(FLAT_CORR_SDC) /opt/signoff/sdc.tcl) $(FLAT_SCRIPT)
 
 flat_mode   = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
@@ -89,6 +90,7 @@ $(FLAT_BUILD)/%.pass: $(FLAT_INPUTS)
 	FLAT_CORR_SPEF=$(FLAT_CORR_SPEF) \
 	FLAT_PARTITIONS='$(FLAT_PARTITIONS)' \
 	FLAT_SDC=$(FLAT_SDC) \
+	FLAT_CORR_SDC=$(FLAT_CORR_SDC) \
 	FLAT_PERIODS='$(FLAT_PERIODS_$(flat_mode))' \
 	FLAT_OFFSET_LIMITS='$(FLAT_OFFSET_LIMITS)' \
 	FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \

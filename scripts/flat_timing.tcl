@@ -102,11 +102,13 @@ set top_spef          $::env(FLAT_TOP_SPEF)
 set partition_netlist $::env(FLAT_CORR_NETLIST)
 set partition_spef    $::env(FLAT_CORR_SPEF)
 set sdc_file          $::env(FLAT_SDC)
+set partition_sdc     $::env(FLAT_CORR_SDC)
 set partitions        $::env(FLAT_PARTITIONS)
 
 section 1 Inputs
 set missing 0
-foreach file [concat $top_netlist $top_spef $partition_netlist $partition_spef $sdc_file $liberty_files] {
+foreach file [concat $top_netlist $top_spef $partition_netlist $partition_spef $sdc_file $partition_sdc \
+                  $liberty_files] {
     if {![file readable $file]} {
         fail "missing input $file"
         incr missing
@@ -169,7 +171,14 @@ if {[llength $failures]} {
 # Parasitics
 # ----------------------------------------------------------------------------
 # The top's SPEF names the partition pins as instance pins, and each copy of
-# the partition's extraction is read under its instance path.
+# the partition's extraction is read under its instance path. A net that
+# crosses a partition pin gets one parasitic network from both files. A
+# later read of either file alone replaces it with that file's share, whose
+# ends at the partition pins reach no load: read again alone, the top's SPEF
+# left 1,098 boundary drivers partly annotated, gave the wire from each top
+# clock driver to the partition's root buffer no delay and put every
+# partition's registers 27 ps early at FF. Each read therefore takes all
+# nine files in this order.
 proc read_parasitics {file args} {
     set text [captured { read_spef {*}$args $file }]
     set warnings [regexp -all -line {^Warning} $text]
@@ -178,70 +187,81 @@ proc read_parasitics {file args} {
     }
 }
 
-section 3 Parasitics
-attempt "read_spef $top_spef" { read_parasitics $top_spef }
-foreach name $partitions {
-    attempt "read_spef -path $name" { read_parasitics $partition_spef -path $name }
+proc read_all_parasitics {} {
+    attempt "read_spef $::top_spef" { read_parasitics $::top_spef }
+    foreach name $::partitions {
+        attempt "read_spef -path $name" { read_parasitics $::partition_spef -path $name }
+    }
 }
 
 # A driver with no load (the tree's dummy loads, unread port bits) has no
 # net to annotate, so it is listed but not counted.
+proc check_annotation {} {
+    set text [captured { report_parasitic_annotation -report_unannotated }]
+    set partial 0
+    regexp {Found (\d+) partially unannotated} $text -> partial
+    set unannotated {}
+    set loadless 0
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+            set nets [get_nets -quiet -of_objects $pin]
+        } else {
+            set nets [get_nets -quiet $name]
+        }
+        set loads 0
+        foreach net $nets {
+            incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        }
+        if {$loads} {
+            lappend unannotated $name
+        } else {
+            incr loadless
+        }
+    }
+    set limit $::env(FLAT_UNANNOTATED_LIMIT)
+    note [format "%-40s %d" "unannotated drivers with loads" [llength $unannotated]]
+    note [format "%-40s %d" "partially annotated drivers" $partial]
+    note [format "%-40s %d" "drivers without loads, not counted" $loadless]
+    note [format "%-40s %d" "limit" $limit]
+    foreach name [lrange $unannotated 0 9] {
+        note "  $name"
+    }
+    figure unannotated [llength $unannotated]
+    figure partially_annotated $partial
+    if {[llength $unannotated] + $partial > $limit} {
+        fail "[expr {[llength $unannotated] + $partial}] drivers unannotated or partly annotated, limit $limit"
+    }
+    if {[llength $::failures]} {
+        finish
+    }
+}
+
+section 3 Parasitics
+read_all_parasitics
 progress "parasitics read"
-set text [captured { report_parasitic_annotation -report_unannotated }]
-set partial 0
-regexp {Found (\d+) partially unannotated} $text -> partial
-set unannotated {}
-set loadless 0
-foreach line [split $text \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-        set nets [get_nets -quiet -of_objects $pin]
-    } else {
-        set nets [get_nets -quiet $name]
-    }
-    set loads 0
-    foreach net $nets {
-        incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
-    }
-    if {$loads} {
-        lappend unannotated $name
-    } else {
-        incr loadless
-    }
-}
-set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
-note [format "%-40s %d" "unannotated drivers with loads" [llength $unannotated]]
-note [format "%-40s %d" "partially annotated drivers" $partial]
-note [format "%-40s %d" "drivers without loads, not counted" $loadless]
-note [format "%-40s %d" "limit" $unannotated_limit]
-foreach name [lrange $unannotated 0 9] {
-    note "  $name"
-}
-figure unannotated [llength $unannotated]
-if {[llength $unannotated] + $partial > $unannotated_limit} {
-    fail "[expr {[llength $unannotated] + $partial}] drivers unannotated or partly annotated, limit $unannotated_limit"
-}
-if {[llength $failures]} {
-    finish
-}
+check_annotation
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 # The SDC picks its reference register from the propagated arrivals, so it
-# is read after the SPEF. Its set_load is timed only once the top's SPEF is
-# read again after it.
+# is read after the SPEF. Its set_load is timed only once the SPEF is read
+# again after it.
 set ::SIGNOFF_MODE     $mode
 set ::clock_tree_built 1
 attempt "read_sdc $sdc_file" { read_sdc $sdc_file }
 progress "constraints read"
-attempt "read_spef $top_spef" { read_parasitics $top_spef }
-progress "top parasitics read again"
+read_all_parasitics
+progress "parasitics read again"
+note ""
+note "after the constraints"
+check_annotation
 
 # The memory macros ship a typical view only. The partition's SDC gives them
 # twice the derate, and the top's SDC cannot name them, so it is set here.
@@ -251,7 +271,105 @@ foreach macro $memories {
     set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-section 4 Clocks
+# ----------------------------------------------------------------------------
+# Partition exceptions
+# ----------------------------------------------------------------------------
+# The top's SDC names only the top's ports, so what the partition's SDC sets
+# on its own ports is restated here on each instance's pins, mode by mode as
+# that SDC states it. Its port delays, driver, load and derates have no
+# counterpart in a flat session, and its flow-mode exceptions none in a
+# sign-off mode.
+section 4 {Partition exceptions}
+
+# Every exception and case analysis line of the partition's SDC, as written
+# there. A line that is not listed fails the run, so that a new exception is
+# restated below before flat timing passes again. The flow-mode lines have
+# no sign-off mode.
+set partition_exception_lines {
+    {set_case_analysis 0 [get_ports test_mode]}
+    {set_case_analysis 0 [get_ports scan_en]}
+    {set_case_analysis 1 [get_ports test_mode]}
+    {set_case_analysis 1 [get_ports scan_en]}
+    {set_false_path -from [get_ports test_mode]}
+    {set_multicycle_path -setup 5 -from [get_ports scan_en]}
+    {set_multicycle_path -hold 4 -from [get_ports scan_en]}
+    {set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]}
+    {set_false_path -hold -from [get_ports rst_n]}
+}
+set channel [open $partition_sdc]
+set partition_sdc_text [read $channel]
+close $channel
+set exception_pattern {^\s*(set_case_analysis|set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups|set_data_check|set_clock_sense|set_sense)\M}
+set unlisted {}
+foreach line [split $partition_sdc_text \n] {
+    if {[regexp $exception_pattern $line]} {
+        set words [regsub -all {\s+} [string trim $line] " "]
+        if {$words ni $partition_exception_lines} {
+            lappend unlisted $words
+        }
+    }
+}
+note [format "%-28s %s" "partition SDC" $partition_sdc]
+if {[llength $unlisted]} {
+    fail "[llength $unlisted] exception lines of the partition's SDC are not restated here, first: [lindex $unlisted 0]"
+}
+
+# Functional and BIST modes: rst_n reaches only the asynchronous pins of the
+# partition's reset synchronizer, so it is bounded to one clk period without
+# clock latency and has no hold check. Without this the flat session would
+# time the path from the top's power controller as a recovery and removal
+# check across two clock trees.
+if {$mode in {func mbist}} {
+    attempt "partition rst_n exceptions" {
+        set clk_period [get_property [get_clocks clk] period]
+        foreach name $partitions {
+            set_max_delay $clk_period -ignore_clock_latency -through [get_pins $name/rst_n]
+            set_false_path -hold -through [get_pins $name/rst_n]
+        }
+    }
+    note [format "%-28s %s" "rst_n, every partition" \
+        "set_max_delay [value $clk_period] -ignore_clock_latency, set_false_path -hold"]
+} else {
+    note [format "%-28s %s" "rst_n, every partition" "plain input through the synchronizer's bypass"]
+}
+
+# The partition's SDC holds test_mode and scan_en by case analysis. The top's
+# case analysis on its own ports must reach every partition pin with the
+# same value, so it is checked at the loads inside each partition rather
+# than set again, which would hide a top that drives the pin otherwise.
+set partition_cases [dict get {
+    func    {test_mode 0 scan_en 0}
+    mbist   {test_mode 0 scan_en 0}
+    capture {test_mode 1 scan_en 0}
+    shift   {test_mode 1 scan_en 1}
+} $mode]
+dict for {port value} $partition_cases {
+    set loads 0
+    set wrong {}
+    foreach name $partitions {
+        set found 0
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name/$port]] {
+            if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            incr found
+            set held [sta::pin_sim_logic_value $pin]
+            if {$held ne $value} {
+                lappend wrong "[get_full_name $pin] $held"
+            }
+        }
+        if {!$found} {
+            lappend wrong "$name/$port has no load inside the partition"
+        }
+        incr loads $found
+    }
+    note [format "%-28s %s" "$port, every partition" "case analysis $value, $loads loads checked"]
+    if {[llength $wrong]} {
+        fail "$port: [llength $wrong] partition loads not held at $value as the partition's SDC states, first [lindex $wrong 0]"
+    }
+}
+
+section 5 Clocks
 set periods $::env(FLAT_PERIODS)
 note [format "%-12s %12s %12s %12s" clock period_ps required_ps propagated]
 dict for {name required} $periods {
@@ -285,7 +403,7 @@ if {[string trim $text] ne ""} {
 # Slack
 # ----------------------------------------------------------------------------
 # Setup counts recovery and output checks too, and hold counts removal.
-section 5 Slack
+section 6 Slack
 foreach {check side} {setup max hold min} {
     set worst [worst_slack -$side]
     set total [total_negative_slack -$side]
@@ -306,7 +424,7 @@ proc paths_text {args} {
     }]]
 }
 
-section 6 {Worst paths}
+section 7 {Worst paths}
 foreach {check side} {setup max hold min} {
     set text [paths_text -path_delay $side -group_path_count $path_count]
     if {$text eq "" || [string match "No paths found*" $text]} {
@@ -390,7 +508,7 @@ proc path_ends {side args} {
     return [list $count $worst $total [dict keys $starts] [dict keys $ends]]
 }
 
-section 7 {Paths across the partition boundary}
+section 8 {Paths across the partition boundary}
 set partition_inputs  {}
 set partition_outputs {}
 foreach name $partitions {
@@ -424,6 +542,22 @@ foreach {direction pins} [list "top to partition" $partition_inputs "partition t
         dict lappend boundary_starts $direction {*}$starts
         dict lappend boundary_ends   $direction {*}$ends
     }
+}
+
+# The partitions' reset pins alone, whose paths the exceptions of section 4
+# govern. They are part of the rows above and are not counted again.
+set reset_pins [get_pins [lmap name $partitions {string cat $name/rst_n}]]
+foreach {check side} {setup max hold min} {
+    lassign [path_ends $side -through $reset_pins] count worst total
+    if {!$count} {
+        note [format "%-28s %8s %8d %12s %14s" "rst_n into partitions" $check 0 - -]
+        if {$check eq "setup" || $mode ni {func mbist}} {
+            fail "no $check paths through the partitions' rst_n"
+        }
+        continue
+    }
+    note [format "%-28s %8s %8d %12s %14s" "rst_n into partitions" $check $count [ps $worst] [ps $total]]
+    figure partition_reset_${check}_wns_ps [ps $worst]
 }
 foreach {direction pins} [list "top to partition" $partition_inputs "partition to top" $partition_outputs] {
     foreach {check side} {setup max hold min} {
@@ -499,7 +633,7 @@ proc arrival_row {clock label instances {limited 1}} {
     return [llength $times]
 }
 
-section 8 {Clock arrival against the top's mean register arrival}
+section 9 {Clock arrival against the top's mean register arrival}
 note [format "%-10s %-28s %9s %9s %9s %9s %10s %8s  %s" clock registers count min_ps mean_ps max_ps offset_ps limit_ps "worst register"]
 foreach name $clock_names {
     if {![dict exists $top_mean $name]} {

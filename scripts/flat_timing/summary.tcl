@@ -10,6 +10,10 @@ set columns {
     setup_tns_ps                                 setup_tns
     hold_wns_ps                                  hold_wns
     hold_tns_ps                                  hold_tns
+    setup_violations                             setup_ends
+    hold_violations                              hold_ends
+    unannotated                                  unannotated
+    partially_annotated                          partial
     top_to_partition_setup_wns_ps                in_setup
     top_to_partition_hold_wns_ps                 in_hold
     partition_to_top_setup_wns_ps                out_setup
@@ -54,7 +58,9 @@ foreach run $runs {
 }
 
 lappend lines ""
-lappend lines "Slack and offsets in ps. in and out are the paths from top registers into the partitions and back."
+lappend lines "Slack and offsets in ps. setup_ends and hold_ends count the violating endpoints, unannotated and"
+lappend lines "partial the drivers with loads whose nets the SPEF leaves out or covers in part."
+lappend lines "in and out are the paths from top registers into the partitions and back."
 lappend lines "clk_port, clk_edge and corr_port are the largest clock arrival offsets from the top's mean register"
 lappend lines "arrival at the top's port registers, the top's boundary registers and the partitions' port registers."
 lappend lines "[expr {[llength $runs] - $failed}] of [llength $runs] runs pass."
