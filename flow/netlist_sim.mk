@@ -33,6 +33,9 @@ NETSIM_TIMEOUT_bist  ?= 14400
 NETSIM_CYCLES_power  ?= 40000
 NETSIM_CYCLES_bist   ?= 20000
 
+# Seed of the registers' random start values, printed by the bench
+NETSIM_SEED ?= 1
+
 # Extra bench arguments, such as +rail_off_early, which must make the power
 # cycle fail
 NETSIM_PLUSARGS ?=
@@ -79,7 +82,8 @@ power-cycle-sim bist-final-sim: NETSIM_TEST = $(patsubst %-final-sim,%,$(patsubs
 power-cycle-sim bist-final-sim: netlist-sim-build
 	rm -f $(NETSIM_WORK)/$(NETSIM_TEST).log
 	timeout $(NETSIM_TIMEOUT_$(NETSIM_TEST)) $(NETSIM_RUN) stdbuf -oL vvp -n $(NETSIM_WORK)/netlist_sim.vvp \
-	    +test=$(NETSIM_TEST) +case=$(NETSIM_CASE) +cycle_limit=$(NETSIM_CYCLES_$(NETSIM_TEST)) $(NETSIM_PLUSARGS) \
+	    +test=$(NETSIM_TEST) +case=$(NETSIM_CASE) +cycle_limit=$(NETSIM_CYCLES_$(NETSIM_TEST)) \
+	    +power_up_seed=$(NETSIM_SEED) $(NETSIM_PLUSARGS) \
 	    > $(NETSIM_WORK)/$(NETSIM_TEST).log 2>&1; \
 	status=$$?; grep -v "^progress" $(NETSIM_WORK)/$(NETSIM_TEST).log | tail -30; \
 	echo "$@: $$SECONDS s"; \

@@ -128,6 +128,35 @@ module netlist_sim_tb;
     .scan_out       (scan_out)
   );
 
+  // ==========================================================================
+  // Register start values
+  // ==========================================================================
+  // A register on a rail that comes up holds 0 or 1, never unknown. Every
+  // register model therefore draws a known value at time 0, and the
+  // partitions' registers draw again at each power-up of VDD_PRACH. Left
+  // unknown, the unreset recursion registers of the Zadoff-Chu generator make
+  // its table logic unknown in four-state simulation although every two-state
+  // start gives the model's result (design review document, section 3,
+  // LR-03). The seed is +power_up_seed, read at the first draw, since the
+  // cell models draw at time 0 in any order with the bench. Both variables
+  // have no initial value for the same reason.
+  integer power_seed;
+  integer power_state;
+  reg     power_seed_read;
+
+  function automatic power_up_value(input dummy);
+    begin
+      if (power_seed_read !== 1'b1) begin
+        if (!$value$plusargs("power_up_seed=%d", power_seed))
+          power_seed = 1;
+        power_state     = power_seed;
+        power_seed_read = 1'b1;
+        $display("power-up seed %0d", power_seed);
+      end
+      power_up_value = $urandom(power_state) >> 31;
+    end
+  endfunction
+
   // Switched-rail tasks and partition output probes, written from the databases
   `include "partition_power.vh"
   `include "partition_probes.vh"
@@ -180,7 +209,7 @@ module netlist_sim_tb;
 
   task automatic finish_run;
     begin
-      $display("cycles %0d, checks %0d, errors %0d", cycle, checks, errors);
+      $display("cycles %0d, checks %0d, errors %0d, power-up seed %0d", cycle, checks, errors, power_seed);
       if (errors == 0 && checks > 0)
         $display("NETLIST SIM PASS");
       else
@@ -331,16 +360,14 @@ module netlist_sim_tb;
   // Switched rail
   // ==========================================================================
   // Off: every partition output unknown and every register and memory word
-  // lost. On: outputs released, state lost again, since a rail that comes
-  // back holds nothing of the old state.
-  reg notifier_value = 1'b0;
-
+  // lost. On: outputs released, registers at random known values and memory
+  // words unknown, since a rail that comes back holds nothing of the old
+  // state.
   task automatic rail_off;
     begin
       partition_outputs_unknown;
-      partition_state_lost(notifier_value);
-      notifier_value = ~notifier_value;
-      rail_is_off    = 1'b1;
+      partition_state_lost;
+      rail_is_off = 1'b1;
       note("VDD_PRACH off: partition outputs unknown, state lost");
     end
   endtask
@@ -349,9 +376,8 @@ module netlist_sim_tb;
     begin
       rail_is_off = 1'b0;
       partition_outputs_release;
-      partition_state_lost(notifier_value);
-      notifier_value = ~notifier_value;
-      note("VDD_PRACH on: partition state unknown");
+      partition_power_up;
+      note("VDD_PRACH on: partition registers random, memories unknown");
     end
   endtask
 

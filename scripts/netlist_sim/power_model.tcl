@@ -31,8 +31,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Every kit register and latch has a notifier input to its primitive, and
-# any change of it makes the stored value unknown.
+# Every kit register and latch has a notifier input to its primitive, which
+# cell_functions.py makes set the stored value unknown or load a known one.
 set registers {}
 set memories  {}
 foreach inst [$block getInsts] {
@@ -83,14 +83,34 @@ puts $include "  end"
 puts $include "endtask"
 puts $include ""
 
-# State lost: every register and every memory word unknown. The caller
-# alternates the notifier value, because only a change of it acts.
-puts $include "task partition_state_lost(input notifier_value);"
+# Rail off: every register and every memory word unknown
+puts $include "task partition_state_lost;"
 puts $include "  integer word;"
 puts $include "  begin"
 foreach instance $instances {
     foreach register $registers {
-        puts $include "    dut.$instance.[verilog_name $register].notifier = notifier_value;"
+        puts $include "    dut.$instance.[verilog_name $register].notifier = 1'bx;"
+    }
+    foreach memory $memories {
+        lassign $memory name master words
+        set path "dut.$instance.[verilog_name $name]"
+        puts $include "    for (word = 0; word < $words; word = word + 1)"
+        puts $include "      $path.memory\[word\] = 'bx;"
+    }
+}
+puts $include "  end"
+puts $include "endtask"
+puts $include ""
+
+# Rail on: every register at a random known value, as on silicon, through
+# its notifier (cell_functions.py). Memory words stay unknown, so that a read
+# before a write shows.
+puts $include "task partition_power_up;"
+puts $include "  integer word;"
+puts $include "  begin"
+foreach instance $instances {
+    foreach register $registers {
+        puts $include "    dut.$instance.[verilog_name $register].notifier = power_up_value(0);"
     }
     foreach memory $memories {
         lassign $memory name master words
