@@ -83,44 +83,36 @@ puts $include "  end"
 puts $include "endtask"
 puts $include ""
 
-# Rail off: every register and every memory word unknown
-puts $include "task partition_state_lost;"
-puts $include "  integer word;"
-puts $include "  begin"
-foreach instance $instances {
-    foreach register $registers {
-        puts $include "    dut.$instance.[verilog_name $register].notifier = 1'bx;"
+# One task that sets every register's notifier and makes every memory word
+# unknown.
+proc partition_state_task {include name notifier} {
+    upvar 1 instances instances registers registers memories memories
+    puts $include "task $name;"
+    puts $include "  integer word;"
+    puts $include "  begin"
+    foreach instance $instances {
+        foreach register $registers {
+            puts $include "    dut.$instance.[verilog_name $register].notifier = $notifier;"
+        }
+        foreach memory $memories {
+            lassign $memory memory_name master words
+            set path "dut.$instance.[verilog_name $memory_name]"
+            puts $include "    for (word = 0; word < $words; word = word + 1)"
+            puts $include "      $path.memory\[word\] = 'bx;"
+        }
     }
-    foreach memory $memories {
-        lassign $memory name master words
-        set path "dut.$instance.[verilog_name $name]"
-        puts $include "    for (word = 0; word < $words; word = word + 1)"
-        puts $include "      $path.memory\[word\] = 'bx;"
-    }
+    puts $include "  end"
+    puts $include "endtask"
 }
-puts $include "  end"
-puts $include "endtask"
+
+# Rail off: every register and every memory word unknown
+partition_state_task $include partition_state_lost "1'bx"
 puts $include ""
 
 # Rail on: every register at a random known value, as on silicon, through
 # its notifier (cell_functions.py). Memory words stay unknown, so that a read
 # before a write shows.
-puts $include "task partition_power_up;"
-puts $include "  integer word;"
-puts $include "  begin"
-foreach instance $instances {
-    foreach register $registers {
-        puts $include "    dut.$instance.[verilog_name $register].notifier = power_up_value(0);"
-    }
-    foreach memory $memories {
-        lassign $memory name master words
-        set path "dut.$instance.[verilog_name $name]"
-        puts $include "    for (word = 0; word < $words; word = word + 1)"
-        puts $include "      $path.memory\[word\] = 'bx;"
-    }
-}
-puts $include "  end"
-puts $include "endtask"
+partition_state_task $include partition_power_up "power_up_value(0)"
 close $include
 
 puts "power_model.tcl: [llength $instances] instances, [llength $registers] registers,\
