@@ -268,9 +268,10 @@ remain open. They are listed in the next table.
        any two-state state but not in four-state models. From nine random
        two-state start states the partition netlist gave profiles equal to
        the RTL's, bit for bit.
-     - Open. No silicon fix is needed. The netlist check stays failing until
-       the bench starts those 45 registers at known values or the RTL resets
-       them.
+     - Closed without a silicon change. The netlist bench starts every
+       register at a random known value at time 0 and at each power-up of
+       VDD_PRACH, as silicon does, and leaves memory words unknown. The power
+       cycle then passed on the routed top.
      - ``make power-cycle-sim``
    * - LR-04
      - The top's clock tree is built against M5's wire resistance, but

@@ -761,8 +761,8 @@ RTL, and the controller was seen to fail on a stuck bit in each macro type.
 levels, with the memories as ``rtl/models``. A start while the partitions are
 isolated must get SLVERR. After power-up the start must get OKAY, BIST_BUSY
 must read 1 at least once, and the run ends with STATUS[7:0] = 0xA0 and
-BIST_RESULT = 0x0000FF00. On the top's clock-tree netlist with the final
-partitions it passed, and it failed with a stuck read bit in a copy of the
+BIST_RESULT = 0x0000FF00. On the routed top with the final partitions it
+passed, and it failed with a stuck read bit in a copy of the
 two-port 64 x 64 model (run record *Power cycle and BIST on the netlists*).
 
 9.6 Power cycle
@@ -773,8 +773,9 @@ top's netlist with all eight partitions as the partition's final netlist and
 the memories as ``rtl/models``. The switched rail is modelled by the bench.
 While it is off, every output of every partition instance is forced unknown,
 and every register and memory word of the partitions is made unknown through
-the cell's notifier, so that no state survives. The rail comes back with the
-same loss of state. The steps and their expected results are given in the
+the cell's notifier, so that no state survives. When the rail comes back
+every partition register takes a random known value, as silicon registers
+do, and memory words stay unknown. The steps and their expected results are given in the
 next table, for the case ``shift_change``.
 
 ==================================  =============================================
@@ -815,11 +816,18 @@ second on one core. The plusargument ``+rail_off_early`` turns the rail off
 before isolation, against the order of the integration notes, and must make
 the run fail.
 
-On the placed top with the final partitions both power-downs gave the
-expected STATUS sequence and aborted summaries, and the first occasion after
-the second power-up gave every profile unknown. The cause is four-state
-pessimism in the table logic of ``u_zc_gen``, entered as LR-03 in the
-design review document, and the check stays failing.
+Every register model starts at a random known value at time 0, and the
+partitions' registers take new ones at each power-up of VDD_PRACH, from the
+seed ``NETSIM_SEED`` (``+power_up_seed``, default 1). A register left unknown
+would make the table logic of ``u_zc_gen`` unknown in four-state simulation
+although every two-state start gives the model's result (LR-03 in the
+design review document).
+
+On the routed top with the final partitions the power cycle passed with seed
+1: both power-downs gave the expected STATUS sequence and aborted summaries,
+and the occasion after the second power-up gave the model's four report
+beats. With a stuck read bit in a copy of the two-port 64 x 64 model the
+same run failed on three of the four beats.
 
 9.7 Static IR
 -------------

@@ -12,54 +12,33 @@ Verilog 13.0, four-state, on one core. The kit's cell models are used with
 their timing sections removed (``scripts/netlist_sim/cell_functions.py``),
 which reads the pins directly and cuts the memory of the run by a quarter.
 
-The final top database did not exist during these runs, so the top was taken
-from earlier databases of the same RTL, as the next table shows. The
-partitions are ``build/prach_corr/6_final.odb`` in every run.
-
-====================  ==========================================  ==============
-Run                   Top database                                Cells
-====================  ==========================================  ==============
-power cycle           placed top (``3_place.odb``)                374,176
-power cycle, fault    top after clock tree (``4_cts.odb``)        372,055
-BIST, BIST fault      top after clock tree (``4_cts.odb``)        372,055
-====================  ==========================================  ==============
-
-The clock-tree database is that of the 112-row spine, the last one before
-the spine was widened.
+The top is the routed 130-row database ``6_final.odb`` (35,031 cells) with
+the eight final partitions (42,139 cells each), 372,143 cells in all, at
+commit 8afbf80. Every register model starts at a random known value at
+time 0, and the partitions' registers take new ones at each power-up of
+VDD_PRACH; memory words stay unknown. The seed is 1 in every run. The first
+runs of this record, made before that change on the placed 112-row top,
+are summarized in section 2 for comparison.
 
 2 Results
 ---------
 
-Both power-downs behaved as documented, and the occasion after the second
-power-up failed. The report beats and the first errors are given below.
+Both power-downs behaved as documented: the aborted summaries were
+``8001008000000000`` (occasion 0, bit 39, generation 1) after the orderly
+power-down and ``810300c000000000`` (occasion 1, bits 39 and 38, generation
+3) after the loss of power-good, and the partition reset and the clamps
+followed the loss by exactly 3 cycles. Every top output stayed known while
+the rail was off, the pass-through bus matched its input of two cycles
+before in every cycle, and every partition output at the clamps was unknown
+while the rail was off. The occasion after the second power-up gave the
+model's beats::
 
-.. code-block:: text
-
-   report cycle 1139: 8001008000000000
-   NOTE [power-good lost: occasion] cycle 2702: 22 of 560 beats of the next occasion sent at the loss
-   report cycle 2709: 810300c000000000
-   ERROR [occasion after power-up] cycle 7608: partition output u_corr0.prof_data[3] is x after power-up
-
-The first beat is the aborted summary of occasion 0 (bit 39, generation 1)
-after the orderly power-down, the second the aborted summary of occasion 1
-(bits 39 and 38, generation 3) after the loss of power-good. The partition
-reset and the clamps followed the loss by exactly 3 cycles. Every top output
-stayed known while the rail was off, the pass-through bus matched its input
-of two cycles before in every cycle, and every partition output at the clamps
-was unknown while the rail was off and known after each power-up until the
-first profile.
-
-The first occasion after the power-up gave ``prof_data`` unknown in every
-partition for all 256 lags (from cycle 7608, 3365 cycles after its start),
-and no report beat followed. On the partition netlist alone, started from
-unknown state, only the read data of bank h = -1 (``u_combine/select_minus``)
-is unknown at the combine, so the unknown enters in the first four slots of
-the first root. The first register to go unknown is the Zadoff-Chu
-reference of slot 0: the table logic of ``u_zc_gen`` reads its 45 unreset
-recursion registers in the start cycle, where the start signal masks them
-for every two-state value but not in four-state models. From nine random
-two-state start states the partition netlist gave the RTL's profiles bit for
-bit. The finding is LR-03 of the design review document.
+   report cycle 7649: 02011100000a9d02
+   report cycle 7681: 02033c000009fcda
+   report cycle 7809: 020bb400000a85a6
+   report cycle 7874: 8205000000000000
+   cycles 7990, checks 82485, errors 0, power-up seed 1
+   NETLIST SIM PASS
 
 ========================================  ===========  ===========
 Check                                     Orderly      Power-good
@@ -69,8 +48,24 @@ top outputs known, rail off               pass         pass
 pass-through two cycles, every cycle      pass         pass
 partition outputs unknown at the clamps   pass         pass
 STATUS sequence                           pass         pass
-occasion after power-up as the model      not run      fail
+occasion after power-up as the model      not run      pass
 ========================================  ===========  ===========
+
+In the first runs every register started unknown. The first occasion after
+the power-up then gave ``prof_data`` unknown in every partition for all 256
+lags: the table logic of ``u_zc_gen`` reads its 45 unreset recursion
+registers in the start cycle, where the start signal masks them for every
+two-state value but not in four-state models, and from nine random
+two-state start states the partition netlist gave the RTL's profiles bit for
+bit (design review LR-03). Silicon registers power up at 0 or 1, so the
+bench now draws their start values. The next table compares the two.
+
+================================  =======================  ===================
+Top netlist, register start       Occasion after power-up  Run time
+================================  =======================  ===================
+placed, unknown                   profiles unknown, fail   7,600 s shared
+routed, random known (seed 1)     four beats equal, pass   2,294 s
+================================  =======================  ===================
 
 3 Seen to fail
 --------------
@@ -87,23 +82,26 @@ Input                                       Result
                                             ``scan_out`` unknown and
                                             ``s_tone_tready`` high with the rail
                                             off, exit 2
+``NETSIM_MODELS`` with read bit 17 of the   beats 0 to 2 of occasion 2 differ
+two-port 64 x 64 model stuck at one,        from the model (``02011100000a90ac``
+power cycle, global-route top               for ``02011100000a9d02``), exit 2
 ==========================================  ====================================
 
 4 Speed
 -------
 
-The run took 2,520 s of processor time for 8,100 cycles, 3.2 cycles a
+The first power-cycle run took 2,520 s of processor time for 8,100 cycles, 3.2 cycles a
 second, and 7,600 s on the shared core. The netlist loads in about 40 s
 and the simulator holds 1.6 GB.
 
 5 BIST
 ------
 
-``make bist-final-sim`` started BIST over AXI4-Lite on the same netlists and
-passed in 57 minutes on one core::
+``make bist-final-sim`` started BIST over AXI4-Lite on the routed top and
+passed in 4,223 s on a shared core::
 
     NOTE [bist] cycle 11196: BIST done after about 10920 cycles
-    cycles 11220, checks 112098, errors 0
+    cycles 11220, checks 112098, errors 0, power-up seed 1
     NETLIST SIM PASS
 
 With the two-port 64 x 64 model's read data bit 17 stuck at one, in a copy of
@@ -116,5 +114,8 @@ the models (``NETSIM_MODELS``), the same run failed::
 6 Not checked
 -------------
 
-Neither simulation has run on a routed top, and the power cycle has not run
-on the 130-row top.
+One seed was run. Memory words start unknown after a power-up rather than
+random. Latches with set or reset keep the kit's unknown state, since no
+cell of the netlists uses them. The stuck-bit runs used the first netlists
+(the 112-row clock-tree top for BIST, the global-route top for the power
+cycle).

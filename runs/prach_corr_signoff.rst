@@ -12,6 +12,12 @@ netlist and slow-corner view. The run took 23 minutes and ended in
 ``SIGNOFF PASS prach_corr``, with 28 checks passed and frozen, antenna,
 rebuilt, levels, faults and record not applicable.
 
+The run was repeated with ``--record -j 2`` on the same layout with the RTL
+of afb405b, whose only changes arm the assertions by the first reset
+(design review LR-05). It ended in ``SIGNOFF PASS prach_corr`` with the same
+28 checks, equivalence between that RTL and the final netlist included, and
+the same recorded figures. The top's levels check reads this run.
+
 2 Changes since the last failing run
 ------------------------------------
 

@@ -1,98 +1,124 @@
-prach_top global route
-======================
+prach_top global and detailed route
+===================================
 
-1 Run
+1 Runs
+------
+
+Global route, detailed route, fill, the final report and the GDS of the top
+were run on the clock-tree database of the 130-row spine
+(runs/prach_top_cts.rst), built with the committed scripts of be647d6 in a
+build folder of its own and carried on at d612e7e, whose only flow change is
+the clock routing layers of section 2. The threads were pinned at six. The
+partition views are those of the signed-off partition. The routed picture is
+``runs/prach_top_route.png``.
+
+2 Cause and fix
+---------------
+
+The first global route of the 130-row spine had no overflow, but its clock
+figures were far from those of the tree. The tree builder sizes the tree
+against M5's wire resistance (cts_prepare.tcl), while the router was free to
+lay clock nets on M2 to M7 and put most of them on M2 and M3, whose
+resistance is 2.4 and 1.9 times M5's. The worst clock-pin slew rose from
+156.4 ps to 355.5 ps, on the input of a leaf buffer fed by a 114 um trunk
+net, the register arrivals at SS spread over 134.2 ps instead of 58.8 ps, and
+the port registers left the 47 ps window of DR-07. grt_layers.tcl now routes
+clock nets on M4 to M7 (design review LR-04). With that the same database
+routed globally in 14 minutes instead of 59, with 2,501 fewer buffers after repair.
+
+Detailed route then ended with no violation after 93 minutes. The final
+report's extraction lost 41 ps of setup at SS against global route. The worst
+path, u_tone_fanout.hold_stream[29] to beat_data_1[38], ends on a 48.9 fF net
+driven by a BUFx5 whose 127 ps of wire and 386 ps of slew global route had
+underestimated, and its capture register is clocked 50 ps before the mean.
+The 48 slew misses of the sign-off run (worst ``s_axil_rdata[13]``, 421 ps at
+SS) have the same cause.
+
+3 ECO
 -----
 
-Global route was run on the clock-tree database of runs/prach_top_cts.rst by
-``make grt-top``, and as single sessions of the router with fewer rounds to
-read where the overflow lies. Routing layers are M2 to M7 (the limits' top
-layer), with M8 and M9 for the supplies. With the spine at 112 rows no run
-reached zero overflow. outline.tcl now gives the spine 130 rows (35.1 um,
-die 715.1 x 270.0 um), and that floorplan, built from synthesis with the
-committed scripts in a folder of its own, routed globally with no overflow.
+flow/prach_top/eco.tcl repairs the routed database with the final report's
+extraction: it found 225 slew misses (182 buffers), 179 setup misses (73 cells
+resized) and 200 hold misses (207 buffers), and destroyed the wires of the
+1,559 nets whose pins changed or moved. Detailed route then worked across
+most of the die: the first run was killed for memory beside the sign-off and
+flat timing runs, and the second, on four router threads, had done half of
+its first pass after 26 minutes with 6,049 violations and was stopped for
+time. The stage (``make eco-top``) stays out of the sign-off chain until it
+has run to the end.
 
-2 Cause
--------
-
-The overflow lies on the horizontal layers (M2, M4 and M6) in the spine's
-centre, x 350 to 375 um, over its whole height. The vertical layers are
-nearly empty (M5 5.5%, M7 0.3%), since the partitions' pins face the spine
-and their outlines block M1 to M6. Across that cut runs every east-west bus of
-the top: the pass-through bus from its west to its east stage (257 bits),
-the tone broadcast and configuration toward the east partitions, the lag
-sums toward the total adder, and the nets of the pins in the centre channel
-turning into the spine. The worst gcells sit on the M5 supply straps near
-x 370 um, whose via stacks down to the M2 rails take a quarter of the
-horizontal tracks every 2.7 um; there a 0.57 um gcell offered 14 to 26
-horizontal tracks against a demand of 18 to 29.
-
-The report FIFO region of runs/prach_top_cts.rst (0.6 of 90 um in the north
-half) added its own wiring at the centre. Spread to 0.4 over 135 um, with
-the lag sum regions moved to the south half, the router still ran out of
-rounds. The floorplan's derivation allowed half of the M4 and M6 tracks for
-the 490 crossing wires and left M2 to the cells, which the M5 straps' via
-stacks and the centre's pin and FIFO wiring do not leave. Eighteen more
-spine rows add 16% to every horizontal layer, and bumps-top gave the grid's
-bump sources for the taller die.
-
-3 Results
+4 Results
 ---------
 
-The router's overflow in each trial follows, on the database of the clock
-tree stage unless noted. Layer reserve is the global route adjustment.
+The figures of each stage follow, from the stage reports of the flow (setup
+at SS and hold at FF with the stage's parasitics, clock arrivals against the
+mean register arrival).
 
 .. list-table::
    :header-rows: 1
 
-   * - trial
-     - layer reserve
-     - rounds
-     - overflow (M2, M4, M6)
-   * - stock
-     - 25% on M2 to M7
-     - 2
-     - 6,745 (2,691, 2,898, 379)
-   * - lower reserve
-     - 20% on M2, 5% above
-     - 2
-     - 635 (328, 270, 37)
-   * - lower reserve
-     - 20% on M2, 10% above
-     - 37 of 50, stopped
-     - not converged
-   * - flow (grt_layers.tcl)
-     - 15% on M2, 5% above
-     - 30, then a second series without clock NDR
-     - not converged
-   * - report FIFO at 0.4, lag sums south
-     - 15% on M2, 5% above
-     - 30, then a second series
-     - not converged
-   * - same, on the placed database
-     - 15% on M2, 5% above
-     - 10, congestion allowed
-     - 424 (243, 162, 17)
-   * - spine of 130 rows, placed database
-     - 15% on M2, 5% above
-     - 10, congestion allowed
+   * - figure
+     - global route, clock nets free
+     - global route, clock nets on M4 to M7
+     - final report
+   * - overflow
      - 0
-   * - spine of 130 rows, clock tree database (flow)
-     - 15% on M2, 5% above
-     - 9
      - 0
+     - DRC 0
+   * - setup slack at SS
+     - +5.2 ps
+     - +5.3 ps
+     - -36.2 ps, TNS -973.3 ps
+   * - hold slack at FF
+     - +0.9 ps
+     - +8.3 ps
+     - -6.5 ps
+   * - register arrival spread at SS
+     - 134.2 ps
+     - 68.2 ps
+     - 72.8 ps
+   * - port registers against the mean at SS
+     - -45.8 to +88.2 ps
+     - -30.7 to +37.5 ps
+     - -33.4 to +35.2 ps
+   * - partition clock pins against the mean
+     - -43.7 to -18.3 ps
+     - -7.5 to +12.9 ps
+     - -4.1 to +17.1 ps
+   * - worst clock-pin slew
+     - 355.5 ps
+     - 180.1 ps
+     - 201.4 ps
+   * - register clock-pin slew
+     - 62.0 ps
+     - 61.2 ps
+     - 51.8 ps
+   * - cells, of them buffers
+     - 37,521, 10,441
+     - 35,020, 7,940
+     - 35,020, 7,940
 
-The router's own lines of the stock trial::
+The router's lines of the global route with clock nets on M4 to M7::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    M2             1187250        300720           25.33%             8 /  1 / 2691
-    M4             1081008        346523           32.06%             7 /  0 / 2898
-    M5             1029016         85979            8.36%             1 /  2 / 33
-    M7              647287          6974            1.08%             0 /  1 /  4
+    M2             1446707        282297           19.51%             0 /  0 /  0
+    M4             1439165        341272           23.71%             0 /  0 /  0
+    M6              907142        159644           17.60%             0 /  0 /  0
+    M7              894900           657            0.07%             0 /  0 /  0
 
-4 What failed or went unchecked
+and of detailed route::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 575985 um.
+    Elapsed time: 1:33:02[h:]min:sec.
+
+5 What failed or went unchecked
 -------------------------------
 
-Detailed route, fill, the final report with extracted parasitics, the GDS,
-the routed picture and the sign-off run of the top were not reached. The
-setup and hold figures after global route repair are not measured.
+The routed top misses setup and slew (sections 2 and 3); the ECO that repairs
+them did not finish. A release build of d612e7e from a clean checkout
+rebuilt the partition from the RTL with the assertion edits of design review
+LR-05, whose synthesis gave a netlist different from the signed-off one, and
+placed the top on those views: its global route ended with 66 overflowing
+edges (33 on M2, 30 on M4, 3 on M6, wirelength 677,617 um against
+634,803 um), so the 130-row spine routes only with little margin.

@@ -35,3 +35,41 @@ Step                 Result  Time (s)  Commit
 
 ``signoff-corr`` ended in ``SIGNOFF PASS prach_corr`` with 28 checks, record
 included, so its figures lie within 2% of ``runs/signoff.csv``.
+
+3 Second release build
+----------------------
+
+A clean clone of d612e7e, with the assertion edits of design review LR-05
+and the clock routing layers of LR-04, ran ``make final-top`` with the
+partition on CPUs 0 to 7 and the top on CPUs 0 to 5. The partition was
+rebuilt to its views. Its synthesis netlist differs from the signed-off one,
+although the edits touch only assertions and registers that drive nothing
+else. A likely reading, not tested, is that the assertions Yosys reads keep
+other signals named through the early passes, so that mapping takes other
+paths. The slow views differ by 0.02% in area and by 1.3% in the first pin
+capacitance compared. The top, placed on those views, ended global route
+with congestion, and the run stopped there.
+
+The router's lines of that run::
+
+    M2             1446548        313694           21.69%             3 /  0 / 33
+    M4             1439165        373532           25.95%             2 /  0 / 30
+    M6              907142        138855           15.31%             1 /  0 / 3
+    Total          7946696       1054866           13.27%             6 /  0 / 66
+    [INFO GRT-0018] Total wirelength: 677617 um
+
+The figures beside the top of runs/prach_top_route.rst follow.
+
+===================  ============  ==============
+Figure               Release       Working build
+===================  ============  ==============
+Overflow             66            0
+Wirelength           677,617 um    634,803 um
+Setup slack, SS      +5.2 ps       +6.9 ps
+Hold slack, FF       +10.0 ps      +9.9 ps
+===================  ============  ==============
+
+The setup and hold figures are those of the clock-tree stage. The 130-row
+spine therefore routes only with little margin, and a small change in the
+partition views moves the top's placement enough to overflow. The top's
+steps of ``make signoff`` have not passed from a clean checkout.

@@ -1,0 +1,132 @@
+Flat timing of the routed top
+=============================
+
+1 Run
+-----
+
+``make flat-timing`` ran at 939d4c9 on the routed 130-row top
+(``6_final.v`` and ``6_final.spef`` of runs/prach_top_route.rst) with the
+signed-off partition's final netlist and SPEF read under each of the eight
+instances, in func, capture, mbist and shift at SS and FF, one sta thread a
+run. The top's SDC is that of 5dcc91a.
+
+2 Cause and fix
+---------------
+
+The first flat runs put every partition's registers 19 to 37 ps before the
+top's mean at FF, while the top's clock report, which adds each view's
+insertion delay to the clock pin's arrival, put them within the 47 ps window.
+The script read the top's SPEF a second time, on its own, after the SDC. A net
+that crosses a partition pin gets one parasitic network from both files, and
+the second read replaced it with the top's share alone: 1,098 boundary
+drivers were left partly annotated, and the wire from each top clock driver
+to the partition's root buffer lost its delay (wire capacitance on
+``u_corr0/clk`` fell from 20.2 fF to 7.0 fF). Every read now takes all nine
+files, and annotation is checked after the last one. On the routed top the
+partition-to-top hold at FF went from -26.4 ps to +6.9 ps.
+
+The -200.6 ps setup of the clock-tree database came from ``prach_pwr_good``,
+whose outside delay counted from a register 523 ps into the tree; the top's
+SDC now bounds all three asynchronous inputs from the clock edge. The
+partition's own bound on ``rst_n`` (one period, no hold, in func and mbist)
+is now applied at each instance's pin, and ``test_mode`` and ``scan_en`` are
+checked at the 8 and 16 loads inside the partitions against the partition's
+values in every mode.
+
+What remains between the views and the flat netlist is real: the top's
+clock report places the partitions' registers 4 to 9 ps later than flat
+timing, because the view's insertion delay is its latest register, not the
+mean.
+
+3 Results
+---------
+
+The summary of the eight runs follows (ps). in and out are the paths from
+top registers into the partitions and back; the offsets are the largest
+clock arrival offsets from the top's mean at the top's port registers, the
+top's boundary registers and the partitions' port registers. No run has an
+unannotated or partly annotated driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS, TNS, endpoints
+     - hold WNS, TNS, endpoints
+     - in setup, hold
+     - out setup, hold
+     - offsets
+     - result
+   * - func SS
+     - -52.2, -1,166.9, 84
+     - +13.0
+     - -52.2, +82.8
+     - +94.9, +47.5
+     - 35.2, -33.3, 22.2
+     - fail
+   * - func FF
+     - +151.8
+     - -10.3, -18.7, 5
+     - +240.6, +26.7
+     - +224.6, +6.9
+     - 31.6, 34.6, 21.4
+     - fail
+   * - capture SS
+     - -52.2, -1,166.9, 84
+     - +13.0
+     - -52.2, +82.8
+     - +94.9, +47.5
+     - 35.2, -33.3, -24.4
+     - fail
+   * - capture FF
+     - +151.8
+     - -10.3, -18.7, 5
+     - +240.6, +26.7
+     - +224.6, +6.9
+     - 36.8, 34.6, 21.4
+     - fail
+   * - mbist SS
+     - -52.2, -1,166.9, 84
+     - +13.0
+     - -52.2, +82.8
+     - +94.9, +47.5
+     - 35.2, -33.3, 22.2
+     - fail
+   * - mbist FF
+     - +151.8
+     - -10.3, -18.7, 5
+     - +240.6, +26.7
+     - +224.6, +6.9
+     - 31.6, 34.6, 21.4
+     - fail
+   * - shift SS
+     - +1,943.0
+     - +13.0
+     - +2,101.2, +82.8
+     - +2,123.9, +47.5
+     - 35.2, -33.3, -24.4
+     - pass
+   * - shift FF
+     - +2,139.6
+     - -10.3, -18.7, 5
+     - +2,269.6, +26.7
+     - +2,253.6, +6.9
+     - 36.8, 34.6, 21.4
+     - fail
+
+4 What failed or went unchecked
+-------------------------------
+
+Setup at SS misses by 52.2 ps on 84 endpoints in func, capture and mbist.
+The worst paths run from ``u_tone_fanout.half_data`` to the ``port_tone_data``
+registers of ``u_corr7`` and ``u_corr3``: the spine takes about 708 ps from
+the register's clock pin to its last buffer, and 131 ps more follow on the
+partition's input wire. The top's own sign-off run misses setup by 36.2 ps on
+the views. The boundary paths account for -205.2 ps of the -1,166.9 ps TNS;
+the rest were not broken down. Hold at FF misses by 10.3 ps on five of the
+top's own input ports (``pt_in_data[248]`` and ``[216]`` to
+``u_passthrough``, ``s_tone_tdata[33]``), which the sign-off run also shows.
+Each check of the script was seen to fail on a bad input: a missing SPEF, a
+partition SPEF without its clock net (12 unannotated and 4 partly annotated
+drivers), a top SDC holding ``test_mode`` at 1 in func, and a partition SDC
+with an exception the script does not know.

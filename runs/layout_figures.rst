@@ -1,0 +1,58 @@
+Layout figures and static IR maps
+=================================
+
+1 Run
+-----
+
+``make layout-figures`` and ``make ir-maps`` ran at 8efe4ff on the signed-off
+partition (``6_final.odb`` of fb13838) and the routed top of
+runs/prach_top_route.rst, one session on one core for each part. Cell power
+for the IR maps comes from the workload runs of the two sign-off runs of
+runs/prach_corr_signoff.rst and runs/prach_top_signoff.rst, at 1.25 times.
+The top's map of VDD_PRACH on M7 is ``runs/prach_top_ir_vdd_prach.png``.
+
+2 Results
+---------
+
+The figures of both levels are listed in the next table. Clock figures are
+register arrivals at SS, TT and FF; the window of DR-07 is 47 ps about the
+top's mean register arrival.
+
+=======================================  ======================  ======================  ============
+Figure                                   prach_corr              prach_top               Limit
+=======================================  ======================  ======================  ============
+SLVT share, cells                        0.58%                   4.71% (1,649)           25%
+SLVT share, cell area                    0.41%                   3.78%                   25%
+Core utilization                         53.93%                  84.96%, partitions in   53% plan
+Channels between partitions              none                    11.79 um                12 um
+Spine height                             none                    35.1 um                 28.5 um
+Register arrival mean, SS/TT/FF          193.8/143.3/115.4 ps    508.8/390.5/324.9 ps    none
+Register arrival range at SS             none                    475.4 to 548.2 ps       none
+Port registers to mean, SS/TT/FF         none                    35.2/32.1/31.6 ps       47 ps
+Boundary registers to mean, SS/TT/FF     none                    33.3/33.8/34.6 ps       47 ps
+Partition port registers to mean         none                    19.2 ps worst           47 ps
+=======================================  ======================  ======================  ============
+
+The static drop at 1.25 times the sign-off power is listed in the next
+table. The top's share is 16.36 mV (1.87% of 0.70 V at 1.0 times, scaled),
+and the sum of both levels is held to 19.0 mV.
+
+=========  ============  =============  ===========  ==========  =======
+Net        Top cells     Partition pin  Partition    Sum         Verdict
+=========  ============  =============  ===========  ==========  =======
+VDD        4.906 mV      none           none         4.906 mV    pass
+VDD_PRACH  none          9.894 mV       1.814 mV     11.708 mV   pass
+VSS        4.982 mV      9.183 mV       1.888 mV     11.071 mV   pass
+=========  ============  =============  ===========  ==========  =======
+
+The top's loads were 8 partitions at 39.09 mW each and 35,031 top cells at
+22.01 mW, 418.38 mW in all at 1.25 times. On the map the VDD_PRACH drop is
+highest in one vertical band across each partition; the cause of that band
+was not looked into.
+
+3 What went unchecked
+---------------------
+
+The maps are static, with the partitions as current sinks at their supply
+pins and their own drop added from the partition's map. No dynamic drop was
+computed.
