@@ -870,6 +870,15 @@ section 9 are made from it. A later change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, and is entered in the design
 review document with that reason.
 
+One change has been made since. Commit afb405b arms the assertions of
+``prach_corr``, ``corr_accum``, ``corr_ctrl`` and ``corr_idft`` by the first
+reset and moves the register files' collision checks into the accumulator
+and IDFT units, because every gate simulation of the top failed at time 0
+on an assertion that judged the random start (design review LR-05). The
+logic is unchanged: the partition's sign-off run holds the signed-off
+netlist equal to this RTL. A fresh synthesis of it gives another netlist,
+as runs/release.rst records.
+
 The outlines that the 53% utilization of section 6.1 gives are listed in the
 next table.
 

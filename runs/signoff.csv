@@ -13,3 +13,17 @@ prach_corr,setup_slack_ns,0.015564
 prach_corr,synth_cells,41919
 prach_corr,timed_endpoints,39326
 prach_corr,wire_length_um,179156
+prach_top,bench_occasion_cycles,13312
+prach_top,cell_area_um2,5094.14
+prach_top,core_area_um2,183053
+prach_top,die_area_um2,193083
+prach_top,excepted_endpoints,9490
+prach_top,exceptions,10
+prach_top,hold_slack_ns,-0.011521
+prach_top,max_delays_ns,7.823
+prach_top,period_ns,0.941
+prach_top,power_mw,22.0112
+prach_top,setup_slack_ns,-0.03619
+prach_top,synth_cells,29271
+prach_top,timed_endpoints,51898
+prach_top,wire_length_um,575986
