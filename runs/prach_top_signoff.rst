@@ -122,7 +122,10 @@ and slew in every mode. Their cause is in runs/prach_top_route.rst.
 Slack, electrical and drc fail and stand in ``signoff/pending``. The ECO
 that repairs slack and slew was stopped in its detailed route. The DRC
 markers (M4 vertical width an even multiple of the minimum width, 0.096 um
-edge markers over the whole die, the partitions' areas included) were not
-traced to their cause; the partition's own run found none. DRC ran on 389 of
+edge markers over the whole die, the partitions' areas included) were traced
+at one place only: there the M4 shapes are the 0.216 x 0.096 um landing pads
+of the power grid's M4-to-M5 via array ``via4_5_216_96_2_1_250_58``. The
+partition's GDS holds the same via, yet its own run found no marker; that
+was not explained. DRC ran on 389 of
 the 1,944 windows, as the command draws them. The top is timed on the
 partition's Liberty views, not flat; flat timing is runs/flat_timing.rst.
