@@ -20,8 +20,15 @@ view's copy of the GDS was older than a later stream of the same layout and
 differed in its date fields alone (1,632 bytes). With the copy made again,
 ``signoff run --only levels`` passed, and ``--only
 levels,goals,record,faults,gatesim,slack,electrical`` gave gatesim 24 of 24
-and slack and electrical open under their pending rows. The whole run was not
-repeated after those changes.
+and slack and electrical open under their pending rows. The whole run was then
+repeated (``build/signoff`` folder of its own, no ``--record``) and ended in
+SIGNOFF FAIL with 25 checks passed, drc, slack and electrical open under their
+rows, and ir and record failed. In that run the partitions count with their
+own run's power (power 617.03 mW against the 22.011 mW recorded by the first
+run, which started before the partition's run had ended), and the static drop
+rose to 2.106% on VDD_PRACH (14.7 mV at ``u_corr0``) and 1.931% on VSS against
+1.87%. The partition's power counts each memory twice, so this drop is high
+by that share; the figure was not corrected.
 
 2 Changes from the first run
 ----------------------------
