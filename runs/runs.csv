@@ -23,3 +23,11 @@ prach_top 4_cts (report FIFO region 0.4; lag sums south half),fb13838,-17.7,-59.
 prach_top 5_1_grt (report FIFO region 0.4),fb13838,,,,654,,,diagnostic route with congestion allowed; not converged in the flow's 30 rounds
 prach_top 4_cts (spine 130 rows; private build),fb13838,6.9,0.0,9.9,,,5057.2,partitions -3.7 to +18.2 ps SS and -5.6 to +20.9 FF; port and boundary registers -24.9 to +33.8 ps; 2150 hold buffers; 34673 cells; SLVT 4.7%
 prach_top 5_1_grt (spine 130 rows; private build),fb13838,5.1,,,0,,,zero overflow after 9 extra rounds; layer reserve 15% M2 and 5% above; setup after repair at SS with global route parasitics; hold repair of 1533 endpoints stopped with the run
+prach_top 5_1_grt (clock nets free; spine 130 rows),be647d6,5.2,0.0,0.9,0,,,clock-pin slew 355.5 ps; spread 134.2 ps SS; port registers -45.8 to +88.2 ps outside the 47 ps window; 10441 buffers; 59 min
+prach_top 5_1_grt (clock nets on M4-M7),d612e7e,5.3,0.0,8.3,0,,,clock-pin slew 180.1 ps; spread 68.2 ps SS; port registers -30.7 to +37.5 ps; 7940 buffers; 14 min
+prach_top 6_final (routed; final report),d612e7e,-36.2,-973.3,-6.5,,0,5093.7,detailed route 0 violations 575985 um in 93 min; partitions -4.1 to +17.1 ps; 35020 cells
+prach_top eco (routed database),7fbe4af,,,,,,,182 slew and 207 hold buffers and 73 resizes; 1559 nets rerouted; detailed route stopped for time (first run killed for memory)
+prach_top release 5_1_grt (clean clone),d612e7e,,,,66,,,partition rebuilt from the edited RTL gives another netlist; overflow M2 33 M4 30 M6 3; wirelength 677617 um; stopped
+prach_top sign-off (routed),5dcc91a,-36.2,-973.3,-11.5,,14952,5094.1,SIGNOFF FAIL 24 passed; repeat 25 passed with ir 2.106% and record failing once partition power counted
+prach_corr sign-off (RTL of afb405b),afb405b,15.6,0.0,7.9,,0,5570.95,SIGNOFF PASS 28 checks on the fb13838 layout
+flat timing (routed top),939d4c9,-52.2,-1166.9,-10.3,,,,7 of 8 runs fail; partition-to-top hold +6.9 ps at FF
