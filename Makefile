@@ -9,9 +9,9 @@ PYTHON     ?= python3
 
 export BUILD NUM_CORES
 
-.PHONY: all tables cases bench-top bench-corr early-corr early-top floorplan-check-corr ci
+.PHONY: all tables cases macro-libs bench-top bench-corr early-corr early-top floorplan-check-corr ci
 
-all: views-corr final-top
+all: views-corr eco-top
 
 # ----------------------------------------------------------------------------
 # Generated sources
@@ -22,21 +22,31 @@ tables:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# Sign-off reads these memory views from build/, whatever BUILD names.
+MACRO_NAMES = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS  = $(MACRO_NAMES:%=build/macro_libs/%.lib)
+
+macro-libs: $(MACRO_LIBS)
+
+$(MACRO_LIBS) &: scripts/macro_power_lib.py
+	$(PYTHON) scripts/macro_power_lib.py --platform $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    --out build/macro_libs $(MACRO_NAMES)
+
 # ----------------------------------------------------------------------------
 # Sign-off front end
 # ----------------------------------------------------------------------------
-bench-top:
+bench-top: macro-libs
 	signoff run signoff/prach_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/bench_top
 
-bench-corr:
+bench-corr: macro-libs
 	signoff run signoff/prach_corr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/bench_corr
 
-early-corr: place-corr
+early-corr: place-corr macro-libs
 	signoff run signoff/prach_corr.toml --early $(BUILD)/prach_corr/3_place.odb --out $(BUILD)/signoff/early_corr
 
 # The top's early check reads the partition's placement abstract, since CI
 # does not route the partition.
-early-top: synth-top
+early-top: synth-top macro-libs
 	signoff run signoff/prach_top.toml --early $(BUILD)/prach_top/1_2_yosys.v \
 	    -D corr_views=build/prach_corr/abstract --out $(BUILD)/signoff/early_top
 
@@ -76,7 +86,7 @@ $(SIGNOFF_STEPS:%=step-%): step-%:
 CORR_SIGNOFF_REPORT = $(BUILD)/signoff/prach_corr/report.json
 CORR_SIGNOFF_INPUTS = $(BUILD)/prach_corr/6_final.odb $(BUILD)/prach_corr/6_final.gds \
                       signoff/prach_corr.toml signoff/prach_corr.limits.toml signoff/pending \
-                      designs/prach_corr.json constraints/prach_corr.sdc \
+                      designs/prach_corr.json constraints/prach_corr.sdc $(MACRO_LIBS) \
                       $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v tb/*.sv tb/cells/*.v tests/cases/*/*)
 
 # Both runs are held to the partition flow's cores; SIGNOFF_CPUS moves them.
@@ -89,14 +99,14 @@ signoff-corr: views-corr
 	$(MAKE) --no-print-directory $(CORR_SIGNOFF_REPORT)
 	grep -q '"verdict": "PASS"' $(CORR_SIGNOFF_REPORT)
 
-signoff-top: final-top
+signoff-top: eco-top macro-libs
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/prach_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/prach_top
 
 scan-final-corr: final-corr
 	$(MAKE) --no-print-directory scan-shift-corr SCAN_ODB_corr=$(abspath $(BUILD))/prach_corr/6_final.odb
 
-scan-final-top: final-top
-	$(MAKE) --no-print-directory scan-shift-top SCAN_ODB_top=$(abspath $(BUILD))/prach_top/6_final.odb
+scan-final-top: eco-top
+	$(MAKE) --no-print-directory scan-shift-top SCAN_ODB_top=$(abspath $(BUILD))/prach_top/eco/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration

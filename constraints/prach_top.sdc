@@ -80,13 +80,21 @@ proc shift_or {budget} {
     expr {$mode eq "shift" ? 2500.0 : $budget}
 }
 
+# Flow: hold repair keeps 25 ps over the bound at every data input, since the
+# extraction read port hold up to 20 ps under global route's estimate. The
+# input buffer is the port net's driver, so the delay lands at the port side.
+proc input_min {} {
+    upvar 1 mode mode
+    expr {$mode eq "flow" ? -25.0 : 0.0}
+}
+
 set core [at_mean_arrival clk]
 set axil [at_mean_arrival axil_clk]
 
 # Tone stream, clk
 set tone_inputs [get_ports {s_tone_tdata[*] s_tone_tuser[*] s_tone_tlast s_tone_tvalid}]
 set_input_delay  {*}$core -max [shift_or 470.0] $tone_inputs
-set_input_delay  {*}$core -min 0.0              $tone_inputs
+set_input_delay  {*}$core -min [input_min]      $tone_inputs
 set_output_delay {*}$core -max [shift_or 470.0] [get_ports s_tone_tready]
 set_output_delay {*}$core -min 0.0              [get_ports s_tone_tready]
 
@@ -95,24 +103,24 @@ set report_outputs [get_ports {m_rpt_tdata[*] m_rpt_tlast m_rpt_tvalid}]
 set_output_delay {*}$core -max [shift_or 376.0] $report_outputs
 set_output_delay {*}$core -min 0.0              $report_outputs
 set_input_delay  {*}$core -max [shift_or 376.0] [get_ports m_rpt_tready]
-set_input_delay  {*}$core -min 0.0              [get_ports m_rpt_tready]
+set_input_delay  {*}$core -min [input_min]      [get_ports m_rpt_tready]
 
 # Pass-through bus, clk
 set_input_delay  {*}$core -max [shift_or 423.0] [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay  {*}$core -min 0.0              [get_ports {pt_in_data[*] pt_in_valid}]
+set_input_delay  {*}$core -min [input_min]      [get_ports {pt_in_data[*] pt_in_valid}]
 set_output_delay {*}$core -max [shift_or 423.0] [get_ports {pt_out_data[*] pt_out_valid}]
 set_output_delay {*}$core -min 0.0              [get_ports {pt_out_data[*] pt_out_valid}]
 
 # AXI4-Lite, axil_clk
 set_input_delay  {*}$axil -max [shift_or 941.0] [get_ports s_axil_*  -filter "direction == input"]
-set_input_delay  {*}$axil -min 0.0              [get_ports s_axil_*  -filter "direction == input"]
+set_input_delay  {*}$axil -min [input_min]      [get_ports s_axil_*  -filter "direction == input"]
 set_output_delay {*}$axil -max [shift_or 941.0] [get_ports s_axil_*  -filter "direction == output"]
 set_output_delay {*}$axil -min 0.0              [get_ports s_axil_*  -filter "direction == output"]
 
 # Test controls and the clk chains
 set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1]}]
 set_input_delay  {*}$core -max [shift_or 470.0] $core_test_inputs
-set_input_delay  {*}$core -min 0.0              $core_test_inputs
+set_input_delay  {*}$core -min [input_min]      $core_test_inputs
 set_output_delay {*}$core -max [shift_or 470.0] [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -min 0.0              [get_ports {scan_out[0] scan_out[1]}]
 
@@ -120,13 +128,13 @@ set_output_delay {*}$core -min 0.0              [get_ports {scan_out[0] scan_out
 set partition_scan_in  [get_ports {scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set partition_scan_out [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core -max [shift_or 470.0] $partition_scan_in
-set_input_delay  {*}$core -min 0.0              $partition_scan_in
+set_input_delay  {*}$core -min [input_min]      $partition_scan_in
 set_output_delay {*}$core -max [shift_or 470.0] $partition_scan_out
 set_output_delay {*}$core -min 0.0              $partition_scan_out
 
 # The axil_clk chain
 set_input_delay  {*}$axil -max [shift_or 470.0] [get_ports {scan_in[2]}]
-set_input_delay  {*}$axil -min 0.0              [get_ports {scan_in[2]}]
+set_input_delay  {*}$axil -min [input_min]      [get_ports {scan_in[2]}]
 set_output_delay {*}$axil -max [shift_or 470.0] [get_ports {scan_out[2]}]
 set_output_delay {*}$axil -min 0.0              [get_ports {scan_out[2]}]
 

@@ -11,8 +11,8 @@ FIGURES_CPUS   ?= 8
 # that is not routed yet.
 CORR_FIGURES_ODB   ?= $(abspath $(BUILD))/prach_corr/6_final.odb
 CORR_FIGURES_SPEF  ?= $(abspath $(BUILD))/prach_corr/6_final.spef
-TOP_FIGURES_ODB    ?= $(abspath $(BUILD))/prach_top/6_final.odb
-TOP_FIGURES_SPEF   ?= $(abspath $(BUILD))/prach_top/6_final.spef
+TOP_FIGURES_ODB    ?= $(abspath $(BUILD))/prach_top/eco/6_final.odb
+TOP_FIGURES_SPEF   ?= $(abspath $(BUILD))/prach_top/eco/6_final.spef
 FIGURES_CORR_VIEWS ?= $(abspath $(BUILD))/prach_corr/views
 CORR_FIGURES_SDC   ?= $(abspath constraints/prach_corr.sdc)
 TOP_FIGURES_SDC    ?= $(abspath constraints/prach_top.sdc)

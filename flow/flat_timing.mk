@@ -15,8 +15,8 @@ FLAT_CPUS ?= 8
 # ----------------------------------------------------------------------------
 # Final databases only. The rules below depend on these files and never on
 # the flow targets that write them, so a flat run rebuilds no level.
-FLAT_TOP_NETLIST  ?= $(abspath $(BUILD))/prach_top/6_final.v
-FLAT_TOP_SPEF     ?= $(abspath $(BUILD))/prach_top/6_final.spef
+FLAT_TOP_NETLIST  ?= $(abspath $(BUILD))/prach_top/eco/6_final.v
+FLAT_TOP_SPEF     ?= $(abspath $(BUILD))/prach_top/eco/6_final.spef
 FLAT_CORR_NETLIST ?= $(abspath $(BUILD))/prach_corr/6_final.v
 FLAT_CORR_SPEF    ?= $(abspath $(BUILD))/prach_corr/6_final.spef
 FLAT_SDC          ?= $(abspath constraints/prach_top.sdc)

@@ -16,7 +16,7 @@ NETSIM_RUN   = taskset -c $(NETSIM_CPUS)
 # ----------------------------------------------------------------------------
 # Final databases of both levels, the memory models and the case whose
 # reference reports are compared.
-NETSIM_TOP_ODB  ?= $(abspath $(BUILD))/prach_top/6_final.odb
+NETSIM_TOP_ODB  ?= $(abspath $(BUILD))/prach_top/eco/6_final.odb
 NETSIM_CORR_ODB ?= $(abspath $(BUILD))/prach_corr/6_final.odb
 NETSIM_MODELS   ?= $(CURDIR)/rtl/models
 NETSIM_CASE     ?= shift_change

@@ -352,6 +352,9 @@ module corr_accum (
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
+    // Synthesis skips this section, arming register included, so that an
+    // assertion edit leaves the netlist unchanged (design review LR-06).
+`ifndef SYNTHESIS
     // Armed by the first reset, as in prach_corr: before it the registers
     // hold their start values, which no check can judge. The banks' own
     // read-while-written checks stand here, since the register file wrapper
@@ -380,5 +383,6 @@ module corr_accum (
             bist_read_while_written:       assert (!(bist_mode && (|bist_select) && bist_read && bist_write));
         end
     end
+`endif
 
 endmodule

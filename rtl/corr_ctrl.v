@@ -172,6 +172,9 @@ module corr_ctrl (
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Synthesis skips this section, arming register included, so that an
+    // assertion edit leaves the netlist unchanged (design review LR-06).
+`ifndef SYNTHESIS
     // Armed by the first reset, as in prach_corr: before it the registers
     // hold their start values, which no check can judge.
     reg assertions_armed = 1'b0;
@@ -185,5 +188,6 @@ module corr_ctrl (
         if (reset_n && assertions_armed && occ_start)
             start_during_occasion: assert (!running || occasion_end);
     end
+`endif
 
 endmodule

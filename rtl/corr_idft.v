@@ -410,6 +410,9 @@ module corr_idft #(
     // ------------------------------------------------------------------------
     // Assertions
     // ------------------------------------------------------------------------
+    // Synthesis skips this section, arming register included, so that an
+    // assertion edit leaves the netlist unchanged (design review LR-06).
+`ifndef SYNTHESIS
     // Armed by the first reset: before it the address counters hold their
     // start values, which no check can judge.
     reg assertions_armed = 1'b0;
@@ -427,5 +430,6 @@ module corr_idft #(
         if (rst_n && assertions_armed && bist_mode && (|bist_select))
             delay_bist_read_while_written: assert (!(bist_read && bist_write));
     end
+`endif
 
 endmodule

@@ -510,6 +510,9 @@ module prach_corr #(
     // Assertions
     // ------------------------------------------------------------------------
 
+    // Synthesis skips this section, arming register included, so that an
+    // assertion edit leaves the netlist unchanged (design review LR-06).
+`ifndef SYNTHESIS
     // Armed by the first reset. Before it the buffer controls and reset_n
     // itself hold whatever the registers started with, so a check there
     // would judge a state that no reset has set. The register drives only
@@ -529,5 +532,6 @@ module prach_corr #(
             buffer_b_written_in_use: assert (!(write_enable_b && buffer_busy[1]));
         end
     end
+`endif
 
 endmodule

@@ -7,17 +7,22 @@ design  = "designs/prach_corr.json"
 # ------------------------------------------------------------------
 # Macros, behavioural models of the project
 # ------------------------------------------------------------------
+# The memories' Liberty is the kit's without power tables (make macro-libs),
+# so that each memory's power is counted once, as power.macro_mw.
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
+lib   = { slow = "build/macro_libs/fakeram_256x128.lib", typical = "build/macro_libs/fakeram_256x128.lib", fast = "build/macro_libs/fakeram_256x128.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
+lib   = { slow = "build/macro_libs/fakeregfile_128x64.lib", typical = "build/macro_libs/fakeregfile_128x64.lib", fast = "build/macro_libs/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+lib   = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
 
 # ------------------------------------------------------------------
 # Coverage exclusions

@@ -78,11 +78,18 @@ views-corr: final-corr
 	            VIEWS_SPEF=$(CORR_BUILD)/6_final.spef \
 	            VIEWS_CORNER=$$corner VIEWS_OUT=$(CORR_VIEWS) || exit 1; \
 	    done; \
-	    cp $(CORR_BUILD)/6_final.gds $(CORR_VIEWS)/prach_corr.gds; \
-	    cp $(CORR_BUILD)/6_final.v   $(CORR_VIEWS)/prach_corr.v; \
 	    cp $(CORR_BUILD)/6_final.sdc $(CORR_VIEWS)/prach_corr.sdc; \
 	fi
+	$(MAKE) --no-print-directory $(CORR_VIEWS)/prach_corr.gds $(CORR_VIEWS)/prach_corr.v
 	ls -l $(CORR_VIEWS)
+
+# Each copy follows its own source, so that the GDS that the top merges is
+# always the one the partition's sign-off run judged.
+$(CORR_VIEWS)/prach_corr.gds: $(CORR_BUILD)/6_final.gds
+	cp $< $@
+
+$(CORR_VIEWS)/prach_corr.v: $(CORR_BUILD)/6_final.v
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Picture

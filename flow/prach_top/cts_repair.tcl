@@ -7,6 +7,7 @@ source $::env(COMMON_FLOW)/stage_report.tcl
 
 # Output ports
 source $::env(COMMON_FLOW)/port_buffers.tcl
+source $::env(TOP_FLOW)/port_drivers.tcl
 
 # Partition clock chains and root delays
 source $::env(TOP_FLOW)/clock_balance.tcl

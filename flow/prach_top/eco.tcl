@@ -1,12 +1,14 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  setup, slew and hold repair on the routed top
+# eco.tcl  slew, setup and hold repair on the routed top
 # ----------------------------------------------------------------------------
-# Run through ORFS's `make run` in a build folder of its own that holds a
-# copy of the routed 5_route.odb and 5_route.sdc; the result replaces that
-# 5_route.odb, and `make do-finish do-gds` there gives the final database.
+# Run through ORFS's `make run` with RESULTS_DIR set to the ECO's folder
+# inside the main flow's. It reads the main flow's final database and writes
+# 6_1_fill.odb and 6_1_fill.sdc, from which `make do-6_report do-gds` there
+# gives the final database, SPEF and GDS. The main flow's files stay as built.
 
+# load_design names its files from RESULTS_DIR, the main flow's folder above.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design ../6_final.odb ../6_final.sdc
 source $::env(COMMON_FLOW)/stage_report.tcl
 
 # Port budgets count from the built tree.
@@ -44,15 +46,34 @@ set before [dict create]
 foreach net [$block getNets] {
     dict set before [$net getName] [eco_net_pins $net]
 }
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [[$inst getMaster] getName]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Only new and resized cells may move: every other cell is locked through
+# the legalization and placed again after it.
 remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name] &&
+        [dict get $before_cells $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every changed net
@@ -75,15 +96,15 @@ global_route -end_incremental \
 # ----------------------------------------------------------------------------
 # Detailed route of the touched nets, fillers, supplies
 # ----------------------------------------------------------------------------
-# Four router threads: with six, the router's 16 GB met the memory that
-# sign-off and flat timing runs hold beside it, and the run was killed.
-set_thread_count 4
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+if {$touched > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+        -droute_end_iter 64 -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 estimate_parasitics -global_routing
 stage_report 5_eco_after
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -92,7 +92,8 @@ cts-top: $(TOP_BACKEND_FROM)
 # when the database is newer. After the final report the extracted
 # parasitics are read.
 TOP_CLOCK_STEM    ?= 4_cts
-TOP_CLOCK_REPORTS  = $(foreach c,$(TOP_CORNERS),$(TOP_BUILD)/reports/$(TOP_CLOCK_STEM)_$(c)_summary.txt)
+TOP_CLOCK_DIR     ?= $(TOP_BUILD)
+TOP_CLOCK_REPORTS  = $(foreach c,$(TOP_CORNERS),$(TOP_CLOCK_DIR)/reports/$(TOP_CLOCK_STEM)_$(c)_summary.txt)
 
 clock-top: $(TOP_CLOCK_REPORTS)
 	cat $^
@@ -102,10 +103,11 @@ $(TOP_BUILD)/reports/4_cts_%_summary.txt: $(TOP_BUILD)/4_cts.odb
 	    RUN_LOG_NAME_STEM=4_cts_clock_$* CLOCK_CORNER=$* CLOCK_STEM=4_cts \
 	    CLOCK_ODB=$(TOP_BUILD)/4_cts.odb CLOCK_SPEF= CLOCK_BLOCK_LIBS=$(TOP_CORR_LIB_$*)
 
-$(TOP_BUILD)/reports/6_final_%_summary.txt: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
-	    RUN_LOG_NAME_STEM=6_final_clock_$* CLOCK_CORNER=$* CLOCK_STEM=6_final \
-	    CLOCK_ODB=$(TOP_BUILD)/6_final.odb CLOCK_SPEF=$(TOP_BUILD)/6_final.spef \
+# TOP_CLOCK_DIR names the final database's folder: the main flow's or the ECO's.
+$(TOP_CLOCK_DIR)/reports/6_final_%_summary.txt: $(TOP_CLOCK_DIR)/6_final.odb $(TOP_CLOCK_DIR)/6_final.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) REPORTS_DIR=$(TOP_CLOCK_DIR)/reports \
+	    LOG_DIR=$(TOP_CLOCK_DIR)/logs RUN_LOG_NAME_STEM=6_final_clock_$* CLOCK_CORNER=$* CLOCK_STEM=6_final \
+	    CLOCK_ODB=$(TOP_CLOCK_DIR)/6_final.odb CLOCK_SPEF=$(TOP_CLOCK_DIR)/6_final.spef \
 	    CLOCK_BLOCK_LIBS=$(TOP_CORR_LIB_$*)
 
 # ----------------------------------------------------------------------------
@@ -131,25 +133,26 @@ final-top: route-top
 # ECO on the routed top
 # ----------------------------------------------------------------------------
 # Slew, setup and hold misses left by detailed route are repaired on the
-# routed database with the final report's extraction, and fill, the final
-# report and the GDS are made again. The routed start is kept as
-# 5_eco_start.*, and each attempt begins from it; 5_eco.done marks success.
-# Sign-off does not follow this stage yet: in its first run the router took
-# its changes over most of the die at the pace of a full route, and the run
-# was stopped before it ended.
+# final database with its extraction, in a folder of its own: eco.tcl writes
+# the repaired 6_1_fill.odb there, and the final report and GDS follow from
+# it. The main flow's files stay as built, and the ECO's 6_final files are
+# what sign-off and the final-netlist checks read. With no miss to repair it
+# routes nothing and only repeats the final report and GDS.
+TOP_ECO         := $(TOP_BUILD)/eco
+TOP_ECO_THREADS := 4
+TOP_ECO_ORFS     = $(TOP_ORFS) RESULTS_DIR=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs \
+                   REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects \
+                   NUM_CORES=$(TOP_ECO_THREADS)
+
+$(TOP_ECO)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/prach_top/eco.tcl
+	mkdir -p $(TOP_ECO)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
+	$(TOP_ECO_ORFS) do-6_report do-gds
+
 eco-top: final-top
-	if [ ! -f $(TOP_BUILD)/5_eco.done ]; then \
-	    if [ ! -f $(TOP_BUILD)/5_eco_start.odb ]; then \
-	        cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/5_eco_start.spef && \
-	        cp $(TOP_BUILD)/5_route.odb  $(TOP_BUILD)/5_eco_start.odb || exit 1; \
-	    fi; \
-	    cp $(TOP_BUILD)/5_eco_start.odb $(TOP_BUILD)/5_route.odb && \
-	    $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	        ECO_SPEF=$(TOP_BUILD)/5_eco_start.spef && \
-	    $(TOP_ORFS) do-finish do-gds && \
-	    touch $(TOP_BUILD)/5_eco.done || exit 1; \
-	fi
-	$(MAKE) --no-print-directory clock-top TOP_CLOCK_STEM=6_final
+	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
+	$(MAKE) --no-print-directory clock-top TOP_CLOCK_STEM=6_final TOP_CLOCK_DIR=$(TOP_ECO)
 
 # ----------------------------------------------------------------------------
 # Power grid figures
