@@ -233,7 +233,7 @@ table.
 3 Findings from the layout runs
 ===============================
 
-The layout and netlist runs gave five findings that changed the plan or
+The layout and netlist runs gave six findings that changed the plan or
 remain open. They are listed in the next table.
 
 .. list-table::
@@ -293,4 +293,66 @@ remain open. They are listed in the next table.
        register files' collision checks moved to the accumulator and IDFT
        units, which hold the reset.
      - sign-off gate simulation of ``prach_top``
+   * - LR-06
+     - A clean build of d612e7e synthesized a partition netlist other than
+       the signed-off one, and the top on its views overflowed global route
+       by 66 edges. The same RTL synthesized twice gives byte-identical
+       netlists. The assertion edits of LR-05 added arming registers that
+       synthesis removes, but their presence renumbered the netlist (1,057
+       differing lines, same size), which moved the placement. A shift of
+       the RTL's line numbers changes only the netlist's source attributes,
+       and the database stays byte-identical.
+     - Every assertion section, arming register included, stands under
+       ``ifndef SYNTHESIS``. An added assertion and register inside it left
+       the netlist and database byte-identical. Only what a clean checkout
+       builds is signed off.
+     - synthesis probe runs, 89a2972
 
+
+4 RTL review
+============
+
+The generated ROM includes of the partition held two faults. Both are
+fixed in ``scripts/gen_tables.py``, and each is covered by the runs named in
+the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 33 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RR-01
+     - low
+     - One include, ``corr_tables.vh``, gave ``corr_idft_twiddle`` the
+       Zadoff-Chu functions and ``corr_zc_gen`` the twiddle functions,
+       which neither module calls. Two coverage exclusions matched by text
+       then left out 798 of the partition's 2,009 coverage points, and a
+       later line in either module that contained one of the function names
+       or ``12: begin`` would have been left out with them.
+     - Two includes, ``corr_zc_table.vh`` for ``corr_zc_gen`` and
+       ``corr_twiddle_table.vh`` for ``corr_idft_twiddle``, each with only
+       the functions that its module calls. Both exclusions removed at both
+       levels.
+     - ``signoff`` coverage of ``prach_corr`` and ``prach_top``, all twelve
+       runs
+   * - RR-02
+     - low
+     - Each twiddle ROM function held all 256 entries, of which the stages
+       address 127: index (n3 e) << 2t for stage pair t, n3 below 64 / 4^t
+       and e in {0, 2, 1, 3}. The other 129 were excluded from coverage by a
+       written list of indices. A change to the index logic that moved the
+       addressed set would have left that list stale, hiding addressed
+       entries that no run reaches.
+     - The script derives the addressed set from the model's IDFT structure
+       (``POINTS`` and ``TWIDDLE_EXPONENTS``) and writes only those entries,
+       with 0 as the default. The list of 129 exclusions is removed. A
+       listed entry that no run reaches now shows as uncovered, and an
+       addressed entry left out fails the bench. The two default arms are
+       reached by no input and stay listed as uncovered. Synthesis gives
+       41,963 instances against 41,926, so the change saves no area.
+     - all twelve runs, bit-exact against the model, and ``signoff``
+       coverage of ``prach_corr`` and ``prach_top``

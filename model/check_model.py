@@ -81,24 +81,49 @@ def check_idft(rng):
 # Tables, ZC recursion, ingest
 # ----------------------------------------------------------------------------
 
+def twiddle_indices_read(width):
+    """Indices that the model's IDFT reads, with 0, which the RTL reads for e = 0."""
+    indices = {0}
+
+    class Recorder(list):
+        def __getitem__(self, index):
+            indices.add(index)
+            return list.__getitem__(self, index)
+
+    saved = (model.TWIDDLE_COSINE[width], model.TWIDDLE_SINE[width])
+    model.TWIDDLE_COSINE[width] = Recorder(saved[0])
+    model.TWIDDLE_SINE[width] = Recorder(saved[1])
+    try:
+        model.idft([(1, 1)] * model.POINTS, width)
+    finally:
+        model.TWIDDLE_COSINE[width], model.TWIDDLE_SINE[width] = saved
+    return indices
+
+
 def check_tables():
-    path = os.path.join(ROOT, "rtl", "corr_tables.vh")
-    text = open(path).read()
+    text = open(os.path.join(ROOT, "rtl", "corr_zc_table.vh")).read()
     for name, values in (("zc_cosine", tables.ZC_COSINE), ("zc_sine", tables.ZC_SINE)):
         entries = re.findall(r"8'd(\d+):\s+%s = (-?)12'sd(\d+);" % name, text)
         found = {int(i): (-1 if sign else 1) * int(v) for i, sign, v in entries}
-        expect(found == dict(enumerate(values)), "%s in corr_tables.vh differs from the model" % name)
+        expect(found == dict(enumerate(values)), "%s in corr_zc_table.vh differs from the model" % name)
     for width in tables.WIDTHS:
         expect(abs(tables.TWIDDLE_COSINE[width][0] - (1 << (width - 2))) == 0, "twiddle index 0, width %d" % width)
         expect(tables.TWIDDLE_SINE[width][64] == 1 << (width - 2), "twiddle index 64, width %d" % width)
-    body = text[text.index("function signed [15:0] idft_twiddle_cosine"):]
-    for width in tables.WIDTHS:
-        block = body[body.index("            %d: begin" % width):]
-        block = block[:block.index("endcase")]
-        entries = re.findall(r"8'd(\d+):\s+idft_twiddle_cosine = (-?)16'sd(\d+);", block)
-        found = {int(i): (-1 if sign else 1) * int(v) for i, sign, v in entries}
-        expect(found == dict(enumerate(tables.TWIDDLE_COSINE[width])),
-               "idft_twiddle_cosine width %d differs from the model" % width)
+
+    # The include lists only the addressed entries, so every index that the
+    # model reads must be there with the model's value.
+    text = open(os.path.join(ROOT, "rtl", "corr_twiddle_table.vh")).read()
+    for name, table in (("idft_twiddle_cosine", tables.TWIDDLE_COSINE), ("idft_twiddle_sine", tables.TWIDDLE_SINE)):
+        body = text[text.index("function signed [15:0] %s" % name):]
+        for width in tables.WIDTHS:
+            block = body[body.index("            %d: begin" % width):]
+            block = block[:block.index("endcase")]
+            entries = re.findall(r"8'd(\d+):\s+%s = (-?)16'sd(\d+);" % name, block)
+            found = {int(i): (-1 if sign else 1) * int(v) for i, sign, v in entries}
+            expect(all(found[i] == table[width][i] for i in found),
+                   "%s width %d differs from the model" % (name, width))
+            expect(twiddle_indices_read(width) <= set(found),
+                   "%s width %d lacks an index that the IDFT reads" % (name, width))
 
 
 def check_zc():

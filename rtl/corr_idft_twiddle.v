@@ -22,7 +22,7 @@ module corr_idft_twiddle #(
     output reg  [WIDTH-1:0] out_imag
 );
 
-`include "corr_tables.vh"
+`include "corr_twiddle_table.vh"
 
     localparam QUARTER_BITS = POINTS_BITS - 2;
     localparam LOW          = WIDTH / 2;

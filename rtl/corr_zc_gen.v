@@ -12,7 +12,7 @@ module corr_zc_gen (
     output reg  [11:0] ref_imag
 );
 
-`include "corr_tables.vh"
+`include "corr_zc_table.vh"
 
     localparam [9:0] LENGTH        = 10'd139;
     localparam [9:0] DOUBLE_LENGTH = 10'd278;
