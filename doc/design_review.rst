@@ -233,7 +233,7 @@ table.
 3 Findings from the layout runs
 ===============================
 
-The layout and netlist runs gave six findings that changed the plan or
+The layout and netlist runs gave seven findings that changed the plan or
 remain open. They are listed in the next table.
 
 .. list-table::
@@ -307,6 +307,26 @@ remain open. They are listed in the next table.
        the netlist and database byte-identical. Only what a clean checkout
        builds is signed off.
      - synthesis probe runs, 89a2972
+   * - LR-07
+     - Flat timing of the routed top missed setup by 52.2 ps at SS on 84
+       endpoints, from the second broadcast stage (``half_data``) over the
+       spine to the ``port_tone_data`` registers of ``u_corr3`` and
+       ``u_corr7``, in the 470 ps that the partition leaves outside.
+       Synthesis had merged the two half copies, which have the same
+       inputs, so one register a bit drove the tone pins of all eight
+       partitions. The top's own worst path (-36.2 ps, ``hold_stream[29]``
+       to ``beat_data_1[38]``, a 48.9 fF last net) ends in the first stage
+       of the same broadcast.
+     - A third broadcast stage with one copy a column
+       (``u_tone_fanout.column_*[c]``) alone drives the tone, occasion and
+       configuration pins of partitions c and c + 4, and the half copies
+       feed only the column copies. The blocks of copies carry the keep
+       attribute, so that synthesis keeps both half copies and all four
+       column copies. Every partition input passes the three stages, so the
+       partitions see the same timing relative to ``occ_start`` and the
+       schedule constants are unchanged. Each column copy needs a floorplan
+       region beside its column.
+     - open: closed by the top's flat timing once rebuilt
 
 
 4 RTL review

@@ -358,14 +358,34 @@ complete, in use). A buffer opens at the first beat of an enabled stream,
 latches the committed stream enables at that beat, and is complete when
 every stream enabled for it has ended its occasion. The top sends
 ``occ_start`` to all eight partitions in the same cycle when RUN is 1, the
-tone port is open, the next buffer has been complete for 8 cycles (two
-broadcast stages, the partition's 3-cycle write latency and the noise
-pipeline), the previous occasion ends in that cycle or has ended, and fewer
-than two summary beats are pending. The rest of the committed set (roots,
-shifts, windows, thresholds, generation) is taken at ``occ_start`` into the
-occasion context of its parity. The top frees a buffer at cycle 32 of the
-last root's slot 12 by its own slot counter, about 30 cycles after the
-partitions free it at the end of the last readout slot.
+tone port is open, the next buffer has been complete for 8 cycles (the noise
+pipeline and the partition's 3-cycle write latency), the previous occasion
+ends in that cycle or has ended, and fewer than two summary beats are
+pending. The rest of the committed set (roots, shifts, windows, thresholds,
+generation) is taken at ``occ_start`` into the occasion context of its
+parity. The top frees a buffer at cycle 32 of the last root's slot 12 by its
+own slot counter, 29 cycles after the partitions free it at the end of the
+last readout slot.
+
+Every signal that reaches the partitions (``tone_*``, ``occ_*`` and
+``cfg_*``) passes three register stages in the top: the first at the spine
+centre, the second as one copy for each half of the die and the third as one
+copy for each column c, which drives the pins of partitions c and c + 4. The
+beats and ``occ_start`` therefore keep at the partition pins the cycle
+spacing they have in the top, and the 8-cycle wait above does not depend on
+the number of stages. The noise estimator takes the beat from the first
+stage. The broadcast latencies are given in the next table, in cycles at
+the pins as the interface document counts them, for a port that does not
+stall.
+
+=======================================  ========================================
+Path                                     Latency
+=======================================  ========================================
+beat accepted on the tone port, cycle A  at the partition pins in cycle A + 4
+first beat of a stream's occasion        at the partition pins in cycle A + 5
+occasion start counted in cycle I        ``occ_start`` at the pins in cycle I + 3
+partition slot counter                   4 cycles behind the top's
+=======================================  ========================================
 
 Each partition's profile is registered beside its port, then added in column
 pairs, registered once more on the hop between columns, and added in halves
@@ -490,11 +510,16 @@ Rows fill the spine, y = 117.45 to 152.55 um, and exist nowhere else, so the
 column channels and die margins hold only routing and supply straps.
 
 All top logic is in the spine. The tone broadcast has its first stage at the
-spine centre and its second stage as one copy for each column, which feeds
-the partitions above and below it. The profile port registers sit beside each
-partition's port edge. Tones, AXI4-Lite, clocks, resets and test pins enter
-on the south edge over the centre channel (x = 351.67 to 363.46 um), and
-reports leave on the north edge over the same channel.
+spine centre, its second stage as one copy for each half of the die and its
+third stage as one copy beside each column, which alone drives the tone,
+occasion and configuration pins of the partitions above and below it. Only
+the third stage works within the 470 ps left outside the partition (section
+7.2). The paths from the first and second stages have a full cycle less the
+setup uncertainty (913 ps) for their wires along the spine. The profile port
+registers sit beside each partition's port edge. Tones, AXI4-Lite, clocks,
+resets and test pins enter on the south edge over the centre channel
+(x = 351.67 to 363.46 um), and reports leave on the north edge over the same
+channel.
 
 The pass-through bus enters on the west edge and leaves on the east edge at
 the spine's height. Its first stage is held in a 40 um wide region centred
@@ -540,8 +565,9 @@ The top's port budgets are those of the requirements, given per port in the
 interface document. The partition's budgets are derived from the top's. Both
 ends of a top to partition path are registers at the ports, and both see one
 edge at the mean arrival (section 7.1), so the register to register cycle is
-split at the partition pin as shown in the next table. The 28 ps setup
-uncertainty is charged once, inside the partition.
+split at the partition pin as shown in the next table. On the top's side of
+an input the register is the column copy of the tone broadcast (section
+6.2). The 28 ps setup uncertainty is charged once, inside the partition.
 
 =================================  ========  ===============  ==================
 Segment                            941 ps    5000 ps (shift)  Constraint
@@ -870,14 +896,39 @@ section 9 are made from it. A later change to ``rtl/`` needs a reason from a
 report, a review finding or a failing test, and is entered in the design
 review document with that reason.
 
-One change has been made since. Commit afb405b arms the assertions of
-``prach_corr``, ``corr_accum``, ``corr_ctrl`` and ``corr_idft`` by the first
-reset and moves the register files' collision checks into the accumulator
-and IDFT units, because every gate simulation of the top failed at time 0
-on an assertion that judged the random start (design review LR-05). The
-logic is unchanged: the partition's sign-off run holds the signed-off
-netlist equal to this RTL. A fresh synthesis of it gives another netlist,
-as runs/release.rst records.
+The changes made since are listed in the next table. Each names its
+reason and its entry in the design review document.
+
+=======  ================================================  ========
+Commit   Change and reason                                 Entry
+=======  ================================================  ========
+afb405b  Assertions of ``prach_corr``, ``corr_accum``,     LR-05
+         ``corr_ctrl`` and ``corr_idft`` armed by the
+         first reset, and the register files' collision
+         checks moved into the accumulator and IDFT
+         units, because every gate simulation of the top
+         failed at time 0 on an assertion that judged the
+         random start. The logic is unchanged.
+89a2972  Each assertion section, arming register           LR-06
+         included, kept out of synthesis, because the
+         arming registers renumbered the synthesized
+         partition netlist and so moved its placement.
+         The logic is unchanged.
+26416a6  The table include split by module and the         RR-01,
+         twiddle ROMs reduced to the 127 entries that the  RR-02
+         IDFT stages address, because each module carried
+         functions it never calls and 129 entries of each
+         ROM were unreachable.
+next     A third stage of the tone broadcast (sections     LR-07
+         5.2 and 6.2), because flat timing of the routed
+         top missed setup by 52.2 ps at SS from the
+         second stage over the spine to the partitions'
+         port registers. Synthesis had merged the two half
+         copies of the second stage, so the blocks of
+         copies carry the keep attribute. The partition's
+         inputs keep their timing relative to
+         ``occ_start``.
+=======  ================================================  ========
 
 The outlines that the 53% utilization of section 6.1 gives are listed in the
 next table.

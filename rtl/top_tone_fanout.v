@@ -67,11 +67,12 @@ module top_tone_fanout (
   // --------------------------------------------------------------------------
   // Schedule constants
   // --------------------------------------------------------------------------
-  // WRITE_DELAY covers the two broadcast stages, the partition's pin-to-write
-  // latency and the noise pipeline, so occ_start reaches a partition only after
-  // the last beat of its buffer has been written and the noise sum has settled.
-  // FREE_DELAY moves the top's buffer release past the partition's own release
-  // at the end of the last readout slot, which starts a few cycles later.
+  // The last beat and occ_start pass the same three broadcast stages, so
+  // WRITE_DELAY covers the partition's pin-to-write latency and the noise
+  // pipeline: occ_start reaches a partition only after the last beat of its
+  // buffer has been written and the noise sum has settled. FREE_DELAY moves
+  // the top's buffer release past the partition's own release at the end of
+  // the last readout slot, whose counter runs four cycles behind the top's.
   localparam [4:0] WRITE_DELAY = 5'd8;
   localparam [7:0] FREE_DELAY  = 8'd32;
   localparam [6:0] LAST_BEAT   = 7'd69;
@@ -533,14 +534,16 @@ module top_tone_fanout (
   // --------------------------------------------------------------------------
   // Stage 2 (spine, west and east halves)
   // --------------------------------------------------------------------------
-  // The west copy of the beat feeds columns 0 and 1, the east copy columns 2
-  // and 3; column c holds partitions c (lower row) and c + 4 (upper row). The
-  // configuration changes once an occasion and has one copy.
+  // The west copy of the beat feeds the column copies 0 and 1, the east copy
+  // the column copies 2 and 3. The configuration changes once an occasion and
+  // has one copy. Synthesis merges registers that have the same inputs, which
+  // would leave one copy of the beat driving the whole spine, so every block
+  // of copies below carries keep.
   reg  [63:0] half_data   [0:1];
   reg  [1:0]  half_stream [0:1];
   reg  [6:0]  half_beat   [0:1];
-  reg  [1:0]  half_last;
-  reg  [1:0]  half_buffer;
+  reg         half_last   [0:1];
+  reg         half_buffer [0:1];
   reg  [7:0]  partition_valid;
   reg         start_2;
   reg         buffer_2;
@@ -560,14 +563,15 @@ module top_tone_fanout (
     end
   end
 
+  (* keep *)
   always @(posedge clk) begin : half_copy
-    integer column;
-    for (column = 0; column < 2; column = column + 1) begin
-      half_data[column]   <= beat_data_1;
-      half_stream[column] <= beat_stream_1;
-      half_beat[column]   <= beat_index_1;
-      half_last[column]   <= beat_last_1;
-      half_buffer[column] <= beat_buffer_1;
+    integer half;
+    for (half = 0; half < 2; half = half + 1) begin
+      half_data[half]   <= beat_data_1;
+      half_stream[half] <= beat_stream_1;
+      half_beat[half]   <= beat_index_1;
+      half_last[half]   <= beat_last_1;
+      half_buffer[half] <= beat_buffer_1;
     end
   end
 
@@ -584,25 +588,85 @@ module top_tone_fanout (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Stage 3 (one copy beside each column)
+  // --------------------------------------------------------------------------
+  // Column c holds partitions c (lower row) and c + 4 (upper row), and its
+  // copy alone drives their tone, occasion and configuration pins. Every
+  // register of column c is named column_*[c]. Bit 0 of column_valid and the
+  // low half of column_stream_enable belong to partition c, bit 1 and the
+  // high half to partition c + 4.
+  reg  [63:0] column_data            [0:3];
+  reg  [1:0]  column_stream          [0:3];
+  reg  [6:0]  column_beat            [0:3];
+  reg         column_last            [0:3];
+  reg         column_buffer          [0:3];
+  reg  [1:0]  column_valid           [0:3];
+  reg         column_start           [0:3];
+  reg         column_occasion_buffer [0:3];
+  reg         column_parity          [0:3];
+  reg  [1:0]  column_root_count      [0:3];
+  reg  [31:0] column_root_index      [0:3];
+  reg  [31:0] column_root_shift      [0:3];
+  reg  [7:0]  column_stream_enable   [0:3];
+
+  (* keep *)
+  always @(posedge clk) begin : column_control
+    integer column;
+    for (column = 0; column < 4; column = column + 1) begin
+      if (!reset_n) begin
+        column_valid[column] <= 2'd0;
+        column_start[column] <= 1'b0;
+      end else begin
+        column_valid[column] <= {partition_valid[column + 4], partition_valid[column]} & {2{partitions_on}};
+        column_start[column] <= start_2;
+      end
+    end
+  end
+
+  // The configuration copies load every cycle: stage 2 changes only in the
+  // cycle of start_2, so each copy changes with its column_start.
+  (* keep *)
+  always @(posedge clk) begin : column_copy
+    integer column;
+    for (column = 0; column < 4; column = column + 1) begin
+      column_data[column]            <= half_data[column / 2];
+      column_stream[column]          <= half_stream[column / 2];
+      column_beat[column]            <= half_beat[column / 2];
+      column_last[column]            <= half_last[column / 2];
+      column_buffer[column]          <= half_buffer[column / 2];
+      column_occasion_buffer[column] <= buffer_2;
+      column_parity[column]          <= parity_2;
+      column_root_count[column]      <= root_count_2;
+      column_root_index[column]      <= root_index_2;
+      column_root_shift[column]      <= root_shift_2;
+      column_stream_enable[column]   <= {stream_enable_2[4*column + 16 +: 4], stream_enable_2[4*column +: 4]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Partition pins
+  // --------------------------------------------------------------------------
   genvar index;
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_column
-      assign tone_data[64*index+63:64*index]      = half_data[index/2];
-      assign tone_stream[2*index+1:2*index]       = half_stream[index/2];
-      assign tone_beat[7*index+6:7*index]         = half_beat[index/2];
-      assign tone_last[index]                     = half_last[index/2];
-      assign tone_buffer[index]                   = half_buffer[index/2];
-      assign occ_start[index]                     = start_2;
-      assign occ_buffer[index]                    = buffer_2;
-      assign occ_parity[index]                    = parity_2;
-      assign cfg_root_count[2*index+1:2*index]    = root_count_2;
-      assign cfg_root_index[32*index+31:32*index] = root_index_2;
-      assign cfg_root_shift[32*index+31:32*index] = root_shift_2;
+      assign tone_data[64*index+63:64*index]          = column_data[index];
+      assign tone_stream[2*index+1:2*index]           = column_stream[index];
+      assign tone_beat[7*index+6:7*index]             = column_beat[index];
+      assign tone_last[index]                         = column_last[index];
+      assign tone_buffer[index]                       = column_buffer[index];
+      assign tone_valid[index]                        = column_valid[index][0];
+      assign tone_valid[index+4]                      = column_valid[index][1];
+      assign occ_start[index]                         = column_start[index];
+      assign occ_buffer[index]                        = column_occasion_buffer[index];
+      assign occ_parity[index]                        = column_parity[index];
+      assign cfg_root_count[2*index+1:2*index]        = column_root_count[index];
+      assign cfg_root_index[32*index+31:32*index]     = column_root_index[index];
+      assign cfg_root_shift[32*index+31:32*index]     = column_root_shift[index];
+      assign cfg_stream_enable[4*index+3:4*index]     = column_stream_enable[index][3:0];
+      assign cfg_stream_enable[4*index+19:4*index+16] = column_stream_enable[index][7:4];
     end
   endgenerate
-
-  assign tone_valid        = partition_valid;
-  assign cfg_stream_enable = stream_enable_2;
 
   // --------------------------------------------------------------------------
   // Noise and occasion outputs
@@ -634,6 +698,8 @@ module top_tone_fanout (
   reg         dropped;
   reg  [15:0] disabled_counter;
 
+  wire        column_valid_any = |{column_valid[3], column_valid[2], column_valid[1], column_valid[0]};
+
   always @(posedge clk) begin
     if (!reset_n) begin
       active           <= 1'b0;
@@ -646,7 +712,7 @@ module top_tone_fanout (
     end else begin
       active           <= running | issue | start_1 | (summaries_pending != 2'd0);
       draining_any     <= |(draining & committed_stream_enable);
-      empty            <= (state_a == BUFFER_FREE) & (state_b == BUFFER_FREE) & ~hold_valid & ~skid_valid & ~beat_valid_1 & (partition_valid == 8'd0);
+      empty            <= (state_a == BUFFER_FREE) & (state_b == BUFFER_FREE) & ~hold_valid & ~skid_valid & ~beat_valid_1 & (partition_valid == 8'd0) & ~column_valid_any;
       framing_event    <= hold_stream & {32{mark_error}};
       framing_stretch  <= framing_event | (hold_stream & {32{mark_error}});
       dropped          <= beat_dropped;
