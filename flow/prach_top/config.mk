@@ -112,8 +112,11 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 5
 
-# Global route's repair judges slew and load on its own estimate, which read
-# under the extracted figures in the partition.
+# Global route's repair judges slew and load on its own estimate. With
+# grt_rc.tcl that estimate reads the spine nets' slew at 86 to 106% of the
+# extracted figure, so 20% covers them. Repair cannot reach the wires of the
+# north and south pins, which cross the channels without rows, so
+# port_drivers.tcl sizes the output pins' buffers instead.
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
 
@@ -154,5 +157,5 @@ $(RESULTS_DIR)/3_5_place_dp.odb:      $(TOP_FLOW)/post_detail_place.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_balance.tcl \
                             $(COMMON_FLOW)/macro_clock_pins.tcl $(COMMON_FLOW)/port_buffers.tcl $(TOP_FLOW)/port_drivers.tcl \
                             $(COMMON_FLOW)/stage_report.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(TOP_FLOW)/grt_layers.tcl $(TOP_FLOW)/grt_repair.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(TOP_FLOW)/grt_layers.tcl $(TOP_FLOW)/grt_rc.tcl $(TOP_FLOW)/grt_repair.tcl
 $(LOG_DIR)/6_report.log:    $(TOP_FLOW)/final_prepare.tcl $(TOP_FLOW)/final_spef.tcl

@@ -20,3 +20,6 @@ set_global_routing_layer_adjustment M3-M7 0.05
 # the estimate.
 set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Wire parasitics of the estimate
+source $::env(TOP_FLOW)/grt_rc.tcl

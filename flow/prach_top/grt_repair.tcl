@@ -18,6 +18,10 @@ global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Setup and hold
+# With grt_rc.tcl the estimate still reads the worst setup endpoints up to
+# 19 ps better than extraction (90th percentile), so repair here keeps 25 ps
+# of slack.
+set ::env(SETUP_SLACK_MARGIN) 25
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
