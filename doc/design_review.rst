@@ -85,8 +85,9 @@ the *Ulexite-PRACH specification*, section 9.2, gives the twelve lists that
        19 mV at 1.25x). M8 and M9 straps of 2 um every 3 um, dense M7 over
        the partitions, nine or more feed points a bump, a static estimate on
        the floorplan grid.
-     - ``make ir-top`` estimate (9.49 mV worst, on VDD, on the current
-       outline), then ``signoff`` IR at both levels
+     - ``make ir-top`` estimate (specification, section 8.4), then
+       ``signoff`` IR at both levels (run records *prach_corr sign-off* and
+       *prach_top sign-off*)
    * - DR-07
      - high
      - A partition's tree adds about 250 ps at SS. Balanced at the clock
@@ -95,8 +96,9 @@ the *Ulexite-PRACH specification*, section 9.2, gives the twelve lists that
        registers about 93 ps off the mean, beyond the 47 ps allowed.
      - Partition clock pins reached earlier than the top's registers by the
        partition's insertion delay, at each corner, from its timing view.
-     - flat timing at SS and FF (not built yet), ``signoff`` clock checks
-       at the top
+     - ``make flat-timing`` at SS and FF (run record *Flat timing of the
+       routed top*), the top's clock reports and ``signoff`` clock checks at
+       the top
    * - DR-08
      - medium
      - The size limits (52,000 and 28,000 instances) are twice the
@@ -104,7 +106,9 @@ the *Ulexite-PRACH specification*, section 9.2, gives the twelve lists that
      - None. Synthesis settings alone move the count by half, so the limit
        stays at twice the estimate. IDFT_WIDTH is set at first synthesis to
        come nearest the estimate, and the count is reported against it.
-     - first synthesis cell count (41,866 at IDFT_WIDTH 12)
+     - first synthesis of each level (``make synth-corr`` at b88af00,
+       ``make synth-top`` at 85a6563), counts in the specification, section
+       2.1
    * - DR-09
      - high
      - With the core reset alone, writes to core registers held in reset
@@ -129,8 +133,8 @@ the *Ulexite-PRACH specification*, section 9.2, gives the twelve lists that
        SAFE_OFF isolates the partitions and sets a sticky error. Isolation
        clears the top's partition-facing state and closes every open
        occasion with an aborted summary.
-     - ``power`` on RTL, ``make power-cycle-sim`` on the netlists (fails
-       after power-up, section 3)
+     - ``power`` on RTL, ``make power-cycle-sim`` on the final netlists
+       (run record *Power cycle and BIST on the netlists*)
    * - DR-11
      - medium
      - With TLAST as the only framing, a missing TLAST shifts a stream one
@@ -234,33 +238,41 @@ table.
 ===============================
 
 The layout and netlist runs gave seven findings that changed the plan or
-remain open. They are listed in the next table.
+remain open. They are listed in the next table. A finding that misses timing
+or function is high, a fault of the flow, a check or its accounting is
+medium, and one of the documents alone is low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 40 33 20
+   :widths: 7 8 33 32 20
 
    * - Id
-     - Finding
-     - Action
-     - Source
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
    * - LR-01
+     - high
      - With a 112-row spine (30.24 um), global route of the top overflowed
        424 edges or more at the spine centre, where the report FIFO, the
        centre channel's pins and the via stacks of the M5 straps meet the
-       east-west buses.
+       east-west buses. The top could not be routed.
      - The spine has 130 rows (35.1 um) and the die is 715.122 x 270.0 um.
        Global route then has no overflow.
-     - run record *prach_top global route*
+     - ``make grt-top``, run record *prach_top global and detailed route*
    * - LR-02
+     - high
      - The tree builder put the eight partition clock pins on a macro tree
        balanced with the register tree only on average, leaving the outer
        columns 59 to 67 ps late against the 47 ps window of DR-07.
      - The partition clock pins are fed by one buffer chain a column, built
        after the register tree and delayed by the partition's insertion
        delay at SS.
-     - run record *prach_top clock tree on the routed partition views*
+     - ``make cts-top`` clock reports, run record *prach_top clock tree on
+       the routed partition views*, and the final clock report in *prach_top
+       global and detailed route*
    * - LR-03
+     - medium
      - In four-state netlist simulation the first occasion after a
        partition power-up gives every profile unknown. The table logic of
        ``u_zc_gen`` reads its unreset recursion registers (phase, step,
@@ -272,8 +284,10 @@ remain open. They are listed in the next table.
        register at a random known value at time 0 and at each power-up of
        VDD_PRACH, as silicon does, and leaves memory words unknown. The power
        cycle then passed on the routed top.
-     - ``make power-cycle-sim``
+     - ``make power-cycle-sim``, run record *Power cycle and BIST on the
+       netlists*
    * - LR-04
+     - high
      - The top's clock tree is built against M5's wire resistance, but
        global route laid the clock nets mostly on M2 and M3, with 2.4 and
        1.9 times that resistance. At global route the worst clock-pin slew
@@ -283,8 +297,10 @@ remain open. They are listed in the next table.
      - Clock nets are routed on M4 to M7. At global route the slew is
        180.1 ps on the same pin, the spread 68.2 ps, and the port registers
        lie within -30.7 to +37.5 ps.
-     - run record *prach_top global and detailed route*
+     - ``make grt-top`` and the final clock report, run record *prach_top
+       global and detailed route*
    * - LR-05
+     - medium
      - Gate simulation of the top starts every register at a random value,
        the partitions' RTL included. Assertions gated by the synchronized
        reset alone fired before any reset had acted, since that reset
@@ -292,8 +308,10 @@ remain open. They are listed in the next table.
      - Each assertion block is armed by the first cycle of reset. The
        register files' collision checks moved to the accumulator and IDFT
        units, which hold the reset.
-     - sign-off gate simulation of ``prach_top``
+     - ``signoff`` gate simulation of ``prach_top`` (run record *prach_top
+       sign-off*) and of ``prach_corr`` (run record *prach_corr sign-off*)
    * - LR-06
+     - medium
      - A clean build of d612e7e synthesized a partition netlist other than
        the signed-off one, and the top on its views overflowed global route
        by 66 edges. The same RTL synthesized twice gives byte-identical
@@ -306,12 +324,16 @@ remain open. They are listed in the next table.
        ``ifndef SYNTHESIS``. An added assertion and register inside it left
        the netlist and database byte-identical. Only what a clean checkout
        builds is signed off.
-     - synthesis probe runs, 89a2972
+     - synthesis probe runs at 89a2972, kept in no run record. The release
+       build from a clean checkout (run record *Release build from a clean
+       checkout*) has not been repeated since, and stands open in
+       ``signoff/pending``.
    * - LR-07
+     - high
      - Flat timing of the routed top missed setup by 52.2 ps at SS on 84
        endpoints, from the second broadcast stage (``half_data``) over the
        spine to the ``port_tone_data`` registers of ``u_corr3`` and
-       ``u_corr7``, in the 470 ps that the partition leaves outside.
+       ``u_corr7``, in the 470.5 ps that the partition leaves outside.
        Synthesis had merged the two half copies, which have the same
        inputs, so one register a bit drove the tone pins of all eight
        partitions. The top's own worst path (-36.2 ps, ``hold_stream[29]``
@@ -326,7 +348,9 @@ remain open. They are listed in the next table.
        partitions see the same timing relative to ``occ_start`` and the
        schedule constants are unchanged. Each column copy needs a floorplan
        region beside its column.
-     - open: closed by the top's flat timing once rebuilt
+     - open. ``make flat-timing`` on the top rebuilt at fbb5201, not yet
+       run. The miss stands in run record *Flat timing of the routed top*
+       and in ``signoff/pending``.
 
 
 4 RTL review

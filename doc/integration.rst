@@ -3,11 +3,14 @@ Ulexite-PRACH integration notes
 ===============================
 
 .. ----------------------------------------------------------------------------
-.. integration.rst  clocks, power sequencing, UPF, bumps and pin order
+.. integration.rst  clocks, resets, power sequencing, constraints and views
 .. ----------------------------------------------------------------------------
 
 1 Clocks
 ========
+
+1.1 Periods
+-----------
 
 ``prach_top`` takes two clocks from the SoC clock controller. ``axil_clk``
 is ``clk`` divided by two, from the same source, with rising edges aligned.
@@ -27,76 +30,151 @@ AXI4-Lite  ``axil_clk``  1882 ps (531.25 MHz)        5.0 ns
 The AXI4-Lite ports and the ``axil_clk`` scan chain are timed against
 ``axil_clk``, every other synchronous port against ``clk``. Both clocks must
 run whenever the block is in use, including while VDD_PRACH is off and
-through every power-up sequence, because the partition reset is held for a
-number of ``clk`` cycles. ``prach_pwr_good`` is asynchronous.
+through every reset and power-up sequence, because every register has a
+synchronous reset and the partition reset is held for a number of ``clk``
+cycles. ``prach_pwr_good`` is asynchronous.
+
+1.2 Insertion delays
+--------------------
+
+Each partition's clock tree, from its ``clk`` pin to its registers, has the
+mean insertion delay of the next table. The figures are those of the
+sign-off run of the routed partition, ``signoff run signoff/prach_corr.toml
+-j 8 --record`` on the layout of fb13838, which was repeated on the same
+layout with the RTL of afb405b and gave the same figures (run record
+*prach_corr sign-off*). The top's tree reaches each partition's ``clk`` pin
+earlier than the top's own registers by this delay at every corner
+(*Ulexite-PRACH specification*, section 7.1). The next table also gives the
+mean arrival at the top's registers from the top's ``clk`` pin, which is the
+latency that the chip's clock tree sees at ``prach_top``. It was measured on
+the routed top (run record *Layout figures and static IR maps*), which is
+not signed off, so it is an estimate until the top's sign-off run passes.
+
+======  ====================================  ==============================
+Corner  Partition ``clk`` pin to registers    Top ``clk`` pin to registers
+======  ====================================  ==============================
+SS      193.8 ps                              508.8 ps
+TT      143.3 ps                              390.5 ps
+FF      115.4 ps                              324.9 ps
+======  ====================================  ==============================
+
+The partition's timing views (section 8) carry its insertion delay as
+``max_clock_tree_path``, which is the latest register rather than the mean,
+and lies 4 to 9 ps later (run record *Flat timing of the routed top*). The
+top's port budgets are counted from the mean clock arrival at its registers
+(section 5), so the chip must time the ports of ``prach_top`` with the top's
+insertion delay included.
 
 2 Resets
 ========
 
 ``rst_n`` and ``axil_rst_n`` are active low and may assert at any time,
-asynchronously. They release through synchronizers, so they may also be
-released at any time. ``rst_n`` must be held for at least 4 ``clk`` cycles
-and ``axil_rst_n`` for at least 4 ``axil_clk`` cycles, with the clocks
-running. Each may be used alone, and the *Ulexite-PRACH interface*,
-section 6, gives what each does. After a core reset the partitions are
-isolated and held in reset (POWER_CONTROL = 0x3) until software powers them
-up. The tone source need not be reset with ``rst_n``. It continues the torn
-occasion where it stopped. Each stream's beat position and a beat held at the
-tone port survive a core reset alone, and are cleared only when both resets
-are asserted together, so power-up must assert ``rst_n`` and ``axil_rst_n``
-together. Before RUN takes effect again, each stream discards the rest of its
-torn occasion, and also a torn occasion that it had not yet started, so every
-stream joins the next occasion at its first beat.
+asynchronously. Each enters a two-flop synchronizer (``prach_sync``) that
+asserts with the pin and releases at the second edge of its clock after the
+pin rises, so they may also be released at any time. Every register behind
+a synchronizer has a synchronous reset. The RTL itself needs only a pulse
+that clears the synchronizer flops, since each synchronized copy then stays
+asserted for two more edges of its clock. That resets every register behind
+it and aborts the one request that crosses from ``axil_clk`` to ``clk``
+within one ``axil_clk`` cycle. The minimum lengths below are those of the
+interface, section 6.2, which the testbench's ``reset_min`` run applies, and
+keep margin over that need.
+
+- ``rst_n`` low for at least 4 ``clk`` cycles.
+- ``axil_rst_n`` low for at least 4 ``axil_clk`` cycles.
+- Both clocks running during each reset.
+- At power-up of VDD, ``rst_n`` and ``axil_rst_n`` asserted together, with
+  their low pulses overlapping.
+
+Each reset may be used alone, and the *Ulexite-PRACH interface*, section 6,
+gives what each does. The partitions' pipelines are not cleared through these
+pins. The power controller holds the partition reset for 32 ``clk`` cycles at
+every power-up (section 3.3). After a core reset the partitions are isolated
+and held in reset (POWER_CONTROL = 0x3) until software powers them up. The
+tone source need not be reset with ``rst_n``. It continues the torn occasion
+where it stopped. Each stream's beat position and a beat held at the tone
+port survive a core reset alone, and are cleared only when both resets are
+asserted together, which is why power-up must assert them together. Before
+RUN takes effect again, each stream discards the rest of its torn occasion,
+and also a torn occasion that it had not yet started, so every stream joins
+the next occasion at its first beat. With ``test_mode`` at 1 the resets and
+``prach_pwr_good`` pass straight through their synchronizers.
 
 3 Power sequencing
 ==================
 
-3.1 Power-down
+3.1 Clamp enable
+----------------
+
+The library has no isolation cells. Every partition output is clamped to 0
+in PD_TOP by one ``AND2x2_ASAP7_75t_R`` a bit, 368 gates in the
+``prach_clamp`` instances ``u_clamp0`` to ``u_clamp7`` (46 bits each, the
+four scan outputs included). Their common enable is ``clamp_enable`` of
+``top_power_ctrl``, which is 1 while the partitions are on and passes the
+outputs, and 0 while they are isolated::
+
+    clamp_enable = ~isolated | test_mode
+
+``isolated`` is an always-on register in the ``clk`` domain. It is set by the
+core reset, by either POWER_CONTROL bit and by the synchronized loss of
+power-good, and it is cleared only at the end of the power-up sequence
+(STATUS.ISOLATED reads it). The UPF names ``clamp_enable`` as the isolation
+signal with a low sense, and makes the state with VDD_PRACH off and
+``clamp_enable`` at 1 illegal. Because ``test_mode`` opens every clamp,
+``test_mode`` must be 0 whenever VDD_PRACH is off.
+
+3.2 Power-down
 --------------
 
-VDD_PRACH is turned off only in this order.
+VDD_PRACH is turned off only in this order (design review, DR-10).
 
 1. Write CONTROL = 0. To keep the reports of the last occasion, wait for
    its summary beat (TLAST). Otherwise that occasion ends with an aborted
    summary.
-2. Write POWER_CONTROL = 0x3 (ISOLATE and PARTITION_RESET). Two ``clk``
-   cycles after the write reaches the core domain the clamps close and the
-   partition reset asserts.
+2. Write POWER_CONTROL = 0x3 (ISOLATE and PARTITION_RESET). One ``clk``
+   edge after the edge that raises the write's BVALID, the clamps close and
+   the partition reset asserts.
 3. Read STATUS until SAFE_OFF (bit 0) is 1.
 4. Only then turn the VDD_PRACH regulator off. ``prach_pwr_good`` may fall
    from then on without an error.
 
-3.2 Power-up
+3.3 Power-up
 ------------
 
-The partitions are brought back in this order.
+The partitions are brought back in this order (design review, DR-17).
 
 1. Leave POWER_CONTROL at 0x3, turn the regulator on and read STATUS until
    POWER_GOOD (bit 7) is 1.
 2. If POWER_ERROR (bit 3) is 1, write 0x8 to POWER_STATUS_CLEAR.
 3. Write POWER_CONTROL = 0. The block holds the partition reset for 32
    ``clk`` cycles with the clock running, releases it and opens the clamps 8
-   cycles later, 42 cycles after the write reaches the core domain. Read
-   STATUS until ISOLATED (bit 1) is 0.
+   cycles later, 41 ``clk`` edges after the edge that raises the write's
+   BVALID. Read STATUS until ISOLATED (bit 1) is 0.
 4. Write the configuration and COMMIT, then CONTROL = 1.
 5. Start the tone streams at an occasion boundary. A stream torn by the
    power-down is drained by the block (interface, section 6.3).
 
-3.3 Loss of power-good
+POWER_CONTROL may also be written 0 while power-good is still low. The
+sequence then starts by itself 3 ``clk`` edges after ``prach_pwr_good``
+rises. The interface, section 7, gives the controller's timing edge by edge.
+
+3.4 Loss of power-good
 ----------------------
 
 If ``prach_pwr_good`` falls while SAFE_OFF is 0, the block isolates the
-partitions and holds them in reset three ``clk`` cycles later, sets
+partitions and holds them in reset three ``clk`` edges later, sets
 POWER_ERROR and ISOLATE, clears RUN and closes every open occasion with a
 summary beat whose bits [39] and [38] are set. The partitions stay off when
-power-good returns, until software follows section 3.2 from step 2. The top,
+power-good returns, until software follows section 3.3 from step 2. The top,
 its outputs and the pass-through bus stay known and correct throughout.
 
 4 UPF summary
 =============
 
-The design has two power domains, given in the next table. The UPF file
-itself is kept with the hand-off views.
+The power intent is in ``upf/prach_top.upf`` (domains, isolation and level
+shifting, read by OpenROAD) and ``upf/prach_top_supply.upf`` (supply
+network, supply sets and power states, IEEE 1801-2015, read after the first
+file). The design has two power domains, given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -113,29 +191,77 @@ itself is kept with the hand-off views.
    * - PD_PRACH
      - VDD_PRACH, VSS
      - ``u_corr0`` to ``u_corr7``. Switched off by the board regulator, whose
-       status is ``prach_pwr_good``.
+       status is ``prach_pwr_good``. VDD_PRACH feeds each partition's VDD
+       pin.
 
-The power states are given in the next table.
+The power states of the UPF are given in the next table.
 
-===========  =====  =========  =========================================
-State        VDD    VDD_PRACH  Use
-===========  =====  =========  =========================================
-ON           on     on         occasions, BIST
-PRACH_OFF    on     off        energy saving, SAFE_OFF = 1 required
-OFF          off    off        chip off
-===========  =====  =========  =========================================
+==================  =========  =========  ================  ====================
+State               VDD        VDD_PRACH  ``clamp_enable``  Use
+==================  =========  =========  ================  ====================
+PD_TOP RUN          on         on         any               occasions, BIST
+PD_TOP SLEEP        on         off        0                 energy saving,
+                                                            SAFE_OFF = 1
+==================  =========  =========  ================  ====================
 
-The library has no isolation cells. Every partition output is clamped to 0
-in PD_TOP by one ``AND2x2_ASAP7_75t_R`` a bit (``prach_clamp`` instances
-``u_clamp0`` to ``u_clamp7``, 46 bits each, the four scan outputs
-included), enabled by the always-on
-isolation register in ``top_power_ctrl`` (1 passes, forced to 1 by
-``test_mode``). Partition inputs are driven from PD_TOP and need no
-isolation. Both supplies are 0.70 V at TT, so there is no level shifter.
-There is no on-chip power switch and no retention. VDD and VDD_PRACH stay
-separate nets in the layout and in LVS, and VSS is shared.
+The isolation strategy ISO_PRACH applies to every PD_PRACH output, clamps to
+0, is placed in the parent domain and is supplied by PD_TOP. Its cells are
+the clamp gates of the RTL, gate i of ``u_clamp<p>`` for output bit i of
+``u_corr<p>``. Partition inputs are driven from PD_TOP and need no
+isolation. Both supplies are 0.70 V at TT (0.63 V at SS, 0.77 V at FF), so
+the level-shifter strategy is ``-no_shift``. There is no on-chip power switch
+and no retention. VDD and VDD_PRACH stay separate nets in the layout and in
+LVS, and VSS is shared.
 
-5 Bump map
+5 Constraints by mode
+=====================
+
+``constraints/prach_top.sdc`` serves every mode. The mode is named by
+``SIGNOFF_MODE`` (a Tcl variable or an environment variable) before the file
+is read. Without it the file gives the flow mode, which the implementation
+flow uses. What each mode holds by case analysis is given in the next table.
+
+=======  =============  ===========  ===================  ===========================
+Mode     ``test_mode``  ``scan_en``  Periods (clk, axil)  Other
+=======  =============  ===========  ===================  ===========================
+func     0              0            941, 1882 ps         none
+mbist    0              0            941, 1882 ps         the same constraints as
+                                                          func
+capture  1              0            941, 1882 ps         synchronizers bypassed,
+                                                          clamps open
+shift    1              1            5000, 5000 ps        every port 2500 ps
+flow     free           free         941, 1882 ps         see below
+=======  =============  ===========  ===================  ===========================
+
+The memory BIST multiplexers are selected by the partitions' own BIST
+controller registers, not by a port, so mbist holds nothing beyond func and
+its paths are timed in func as well. Every mode has the following in common.
+
+- Uncertainty of 28 ps for setup and 8 ps for hold on both clocks.
+- The port budgets of the interface, section 2, with a minimum of 0 ps,
+  counted from the mean clock arrival at the block's registers.
+- ``rst_n`` and ``prach_pwr_good`` bounded to 941 ps from the pin and
+  ``axil_rst_n`` to 1882 ps, with no hold or removal check.
+- A ``BUFx4_ASAP7_75t_R`` driving every input, 10 fF on every output and a
+  320 ps transition limit on the whole design.
+- Derates of 5% early and late on cells and nets.
+
+In capture and shift the path from ``rst_n`` and ``axil_rst_n`` to the reset
+gated outputs (``s_tone_tready``, ``m_rpt_tvalid``, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``,
+``s_axil_rvalid``) is a false path, since the assertion passes the
+synchronizers' bypass and is asynchronous to both clocks. The flow mode adds
+that path as well, takes ``test_mode`` as a false path start, gives
+``scan_en`` a multicycle of 5 for setup and 4 for hold, and sets the input
+minimum delay to -25 ps for hold margin.
+
+``constraints/prach_corr.sdc`` has the same four modes on ``clk`` alone. Its
+port budgets are half the period (470.5 ps, 2500 ps in shift) from the mean
+clock arrival, its ``rst_n`` is bounded to one period with no hold check in
+func and mbist, and its macros carry a 10% derate, because they have a
+typical timing view only.
+
+6 Bump map
 ==========
 
 Bumps lie on a 50 um grid with a 16 um footprint, centred on the die's
@@ -163,80 +289,48 @@ the spine only from the spine row. Each bump feeds the M9 straps of its net
 under its footprint at five heights (-6, -3, 0, +3 and +6 um from its
 centre), at least nine points a bump.
 
-6 Pin order
+7 Pin order
 ===========
 
-6.1 Top
--------
+The pin order of both levels is generated from the final layouts by
+``make handoff``, which writes one table a level into
+``build/handoff/<level>/pins.rst`` (``prach_corr`` and ``prach_top``). The
+tables are generated files and are not repeated here. The edges and layers
+that the pin placement follows are given in the *Ulexite-PRACH
+specification*, section 6.
 
-The top's pins are placed by ``flow/prach_top/floorplan.tcl``, one pin on
-every second track (0.096 um), bus bits in index order. The sides are given
-in the next table, each list running from south to north or from west to
-east.
+8 Rebuilding the views
+======================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 8 52 30
+The views are rebuilt from a checkout by the make targets of the next
+table. Each target runs the stages before it that are out of date. The
+partition flow runs on CPUs 0 to 7 and the top flow on CPUs 9 to 14
+(``CORR_CPUS`` and ``TOP_CPUS`` move them), each with a fixed thread count.
+At a fixed thread count the partition's rebuild repeats its netlist and
+views exactly (run record *Release build from a clean checkout*).
 
-   * - Edge
-     - Layer
-     - Order
-     - Position (um)
-   * - west
-     - M4
-     - ``pt_in_data[0]`` to ``pt_in_data[255]``, ``pt_in_valid``
-     - y = 120.30 to 144.88, centred on the spine
-   * - east
-     - M4
-     - ``pt_out_data[0]`` to ``pt_out_data[255]``, ``pt_out_valid``, each
-       bit at the height of its input
-     - y = 120.30 to 144.88
-   * - north
-     - M5
-     - ``m_rpt_tdata[0]`` to ``[63]``, ``m_rpt_tlast``, ``m_rpt_tready``,
-       ``m_rpt_tvalid``
-     - x = 354.40 to 360.73, over the centre channel
-   * - south
-     - M5
-     - ``s_tone_tdata[0]`` to ``[63]``, ``s_tone_tlast``, ``s_tone_tready``,
-       ``s_tone_tuser[0]`` to ``[4]``, ``s_tone_tvalid``, then ``axil_clk``,
-       ``axil_rst_n``, ``clk``, ``prach_pwr_good``, ``rst_n``, ``scan_en``,
-       ``scan_in[0]`` to ``[2]``, ``scan_out[0]`` to ``[2]``, ``test_mode``,
-       then the AXI4-Lite ports in name order: ``s_axil_araddr[0]`` to
-       ``[11]``, ``arready``, ``arvalid``, ``awaddr[0]`` to ``[11]``,
-       ``awready``, ``awvalid``, ``bready``, ``bresp[0]`` to ``[1]``,
-       ``bvalid``, ``rdata[0]`` to ``[31]``, ``rready``, ``rresp[0]`` to
-       ``[1]``, ``rvalid``, ``wdata[0]`` to ``[31]``, ``wready``,
-       ``wstrb[0]`` to ``[3]``, ``wvalid``
-     - x = 350.46 to 368.70, ``clk`` at 357.56 (die centre)
-   * - south
-     - M5
-     - ``scan_in[3]`` to ``[6]``, ``scan_out[3]`` to ``[6]``, the partition
-       chains, which enter at ``u_corr0`` and leave at ``u_corr4``
-     - x = 178.09 to 178.76, below the west column channel
+=====================  =========================================================
+Target                 Views written
+=====================  =========================================================
+``make views-corr``    ``prach_corr.lef`` in ``build/prach_corr/views``, the
+                       Liberty and SPEF of each corner
+                       (``prach_corr_slow``, ``_typ`` and ``_fast``),
+                       ``prach_corr.sdc``, ``prach_corr.gds`` and
+                       ``prach_corr.v``, one corner a session, from the final
+                       database and its extracted SPEF
+``make final-top``     database, GDS, netlist, SPEF and SDC of the routed top
+                       (``build/prach_top/6_final.*``), built on the
+                       partition views above
+``make eco-top``       the same after the slew, setup and hold ECO on the
+                       routed top (``build/prach_top/eco/6_final.*``), which
+                       sign-off reads. Its detailed route has not yet run to
+                       its end.
+``make handoff``       the pin tables of section 7, from the final layouts
+``make signoff``       every level from RTL to GDS, the sign-off runs and the
+                       project's own checks, with each step's result in
+                       ``build/signoff/summary.txt``
+=====================  =========================================================
 
-The top has 780 pins: 257 west, 257 east, 67 north and 199 south.
-
-6.2 Partition
--------------
-
-Every signal pin of ``prach_corr`` is on its north edge (the port edge) on
-M5, one pin every eight tracks (0.384 um), placed by
-``flow/prach_corr/pins.tcl``. From west to east the order is:
-
-1. ``scan_in[0]`` to ``[3]``, ``scan_en``, ``test_mode``
-2. ``rst_n``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
-3. ``cfg_root_count[0]`` to ``[1]``, ``cfg_root_index[0]`` to ``[31]``,
-   ``cfg_root_shift[0]`` to ``[31]``, ``cfg_stream_enable[0]`` to ``[3]``
-4. ``clk``
-5. ``tone_beat[0]`` to ``[6]``, ``tone_buffer``, ``tone_data[0]`` to
-   ``[63]``, ``tone_last``, ``tone_stream[0]`` to ``[1]``, ``tone_valid``
-6. ``occ_buffer``, ``occ_parity``, ``occ_start``
-7. ``prof_data[0]`` to ``[33]``, ``prof_first``, ``prof_last``,
-   ``prof_parity``, ``prof_root[0]`` to ``[1]``, ``prof_valid``
-8. ``scan_out[0]`` to ``[3]``
-
-The 204 pins span x = 52.57 to 130.52 um of the 167.346 um edge, with
-``clk`` at 83.29 um. The supply pins are the M6 straps (VDD and VSS, 2.7 um
-pitch). In the upper row the partitions are mirrored about the x axis (MX),
-so their port edge faces the spine with the same west to east order.
+The UPF is kept as source in ``upf/`` and is not generated. In this checkout
+no target writes a Liberty or LEF view of the top. The top is not signed
+off, and its open items stand in ``signoff/pending``.

@@ -56,19 +56,19 @@ modes, against the clock named. In scan shift every port has 2500 ps at
      - in
      - 1
      - async
-     - 470, 941 max
+     - 941 to sync
      - Core reset, active low, asynchronous assertion
    * - ``axil_rst_n``
      - in
      - 1
      - async
-     - 470, 1882 max
+     - 1882 to sync
      - AXI4-Lite reset, active low, asynchronous assertion
    * - ``prach_pwr_good``
      - in
      - 1
      - async
-     - 470, 941 max
+     - 941 to sync
      - VDD_PRACH regulator output good, synchronized inside
    * - ``s_tone_tdata``
      - in
@@ -171,7 +171,7 @@ modes, against the clock named. In scan shift every port has 2500 ps at
      - 4
      - axil_clk
      - 941
-     - Byte strobes (section 5.3)
+     - Byte strobes (section 5.2)
    * - ``s_axil_wvalid``, ``s_axil_wready``
      - in, out
      - 1
@@ -253,16 +253,71 @@ modes, against the clock named. In scan shift every port has 2500 ps at
      - Partition chains 0 to 3, through all eight partitions
 
 The AXI4-Lite interface has no AWPROT or ARPROT. The resets and
-``prach_pwr_good`` reach only their synchronizers in the functional and BIST
-modes, so their paths are bounded to one period of their clock and have no
-hold check. In the RTL ``scan_out[2:0]`` are tied low and the flow stitches
-the top's three chains. Partition chain i is wired in the RTL from
+``prach_pwr_good`` have no outside budget. In every mode each path from them
+is bounded to one period of its clock from the pin (941 ps, or 1882 ps for
+``axil_rst_n``) and has no hold or removal check, because in the functional
+and BIST modes they reach only their synchronizers and in the test modes the
+tester changes them only while the clocks are stopped.
+
+In the RTL ``scan_out[2:0]`` are tied low and the flow stitches the top's
+three chains. Partition chain i is wired in the RTL from
 ``scan_in[3 + i]`` through ``u_corr0``, ``u_corr1``, ``u_corr2``,
 ``u_corr3``, ``u_corr7``, ``u_corr6``, ``u_corr5`` and ``u_corr4`` to
 ``scan_out[3 + i]``. Every hop leaves its partition through a clamp, which
 ``test_mode`` opens, and ``scan_out[6:3]`` come straight from the last clamp
 with no top register, so in functional mode they follow the last scan
 register of ``u_corr4`` while the clamps are open.
+
+The outputs take the values of the next table while a reset is asserted.
+"At the assertion" means that the output is forced by a gate from the
+asynchronously asserted synchronizer output. "First edge" means the first
+edge of the output's clock while the reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Output
+     - Core reset (``rst_n``)
+     - AXI4-Lite reset (``axil_rst_n``)
+   * - ``s_tone_tready``
+     - 0 at the assertion, and 0 after it until the partitions are on and RUN
+       is written 1
+     - unchanged
+   * - ``m_rpt_tvalid``
+     - 0 at the assertion
+     - unchanged
+   * - ``m_rpt_tlast``
+     - 0 from the first edge
+     - unchanged
+   * - ``m_rpt_tdata``
+     - not reset, carries no beat
+     - unchanged
+   * - ``pt_out_data``, ``pt_out_valid``
+     - not reset, keep following the inputs two cycles later
+     - the same
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - 0 at the assertion, until two ``axil_clk`` edges after ``rst_n`` rises
+     - 0 at the assertion, until two ``axil_clk`` edges after
+       ``axil_rst_n`` rises
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``
+     - unchanged, a pending response completes (section 6.1)
+     - 0 at the assertion
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - unchanged
+     - OKAY (00) from the first edge
+   * - ``s_axil_rdata``
+     - unchanged
+     - not reset
+   * - ``scan_out[6:3]``
+     - 0 from the first edge, because the clamps close (``test_mode`` at 0)
+     - unchanged
+   * - ``scan_out[2:0]``
+     - the last register of each top chain
+     - the same
+
+``pt_out_data`` and ``pt_out_valid`` have no reset at all, so after VDD
+comes up they are unknown until two ``clk`` edges have passed known inputs.
 
 3 Tone stream
 =============
@@ -431,7 +486,10 @@ start order, with bit [38] also set when power-good was lost. Window reports
 already in the FIFO are sent first. A core reset empties the FIFO and forces
 TVALID low from the assertion, so a packet can be torn. The occasion number
 in every beat lets the receiver see it. No summary is sent for an occasion
-started before a core reset.
+started before a core reset. The occasion number restarts at 0 after a core
+reset, so a packet torn in an occasion whose number is 0 is followed by
+beats of the same number. The receiver can then tell the two packets apart
+only by the reset itself.
 
 5 Registers
 ===========
@@ -439,177 +497,258 @@ started before a core reset.
 5.1 Register map
 ----------------
 
-The registers are 32 bits wide at word addresses, listed in the next table.
-Access RW means read and write, RO read only, WO write only (reads return
-0 with OKAY), W1C write 1 to clear. The staged registers are in the
-AXI4-Lite domain and are reset by the AXI4-Lite reset. Every other register
-is in the core domain and is reset by the core reset.
+The registers are 32 bits wide at word addresses. Every field is listed in
+the next table with its access and its reset value. Access RW means read and
+write, RO read only, WO write only (reads return 0 with OKAY) and W1C write
+1 to clear. The staged registers (RW staged) are in the AXI4-Lite domain and
+are reset by ``axil_rst_n``. ID is a constant. Every other register is in
+the core domain and is reset by ``rst_n``. Unused bits read as 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 8 12 50
+   :widths: 8 15 7 15 8 11 36
 
    * - Address
-     - Name
+     - Register
+     - Bits
+     - Field
      - Access
      - Reset
-     - Fields
+     - Behaviour
    * - 0x000
+     - ID
+     - [31:0]
      - ID
      - RO
      - 0x50524143
      - Constant
    * - 0x004
      - CONTROL
+     - [0]
+     - RUN
      - RW
-     - 0x0
-     - [0] RUN request
-   * - 0x008
-     - STATUS
-     - RO
-     - 0x87
-     - [0] SAFE_OFF, [1] ISOLATED, [2] PARTITION_RESET, [3] POWER_ERROR,
-       [4] BIST_BUSY, [5] BIST_DONE, [6] BIST_FAIL, [7] POWER_GOOD
-   * - 0x00C
-     - POWER_CONTROL
-     - RW
-     - 0x3
-     - [0] ISOLATE, [1] PARTITION_RESET
-   * - 0x010
-     - BIST_CONTROL
-     - WO
-     -
-     - [0] START, write 1
-   * - 0x014
-     - BIST_RESULT
-     - RO
-     - 0x0
-     - [7:0] fail of partition p at bit p, [15:8] done of partition p at
-       bit 8 + p
-   * - 0x018
-     - COMMIT
-     - WO
-     -
-     - Any write commits the staged set
-   * - 0x01C
-     - GENERATION
-     - RO
-     - 0x0
-     - [7:0] COMMIT count, modulo 256
-   * - 0x020
-     - ROOT_COUNT
-     - RW staged
-     - 0x0
-     - [1:0] roots - 1
-   * - 0x024
-     - ROOT_INDEX
-     - RW staged
-     - 0x04030201
-     - Root u of slot r at [8r+7:8r]
-   * - 0x028
-     - ROOT_SHIFT
-     - RW staged
-     - 0x0
-     - Shift d_u of slot r at [8r+7:8r]
-   * - 0x02C
-     - STREAM_ENABLE
-     - RW staged
-     - 0x0
-     - [31:0] stream s enabled at bit s
-   * - 0x030
-     - WINDOW
-     - RW staged
-     - 0x1FF
-     - [7:0] WINDOW_LENGTH, [13:8] WINDOW_COUNT
-   * - 0x034
-     - THRESHOLD_FACTOR_01
-     - RW staged
-     - 0x0
-     - [15:0] slot 0, [31:16] slot 1
-   * - 0x038
-     - THRESHOLD_FACTOR_23
-     - RW staged
-     - 0x0
-     - [15:0] slot 2, [31:16] slot 3
-   * - 0x040
-     - FRAMING_ERROR
-     - W1C
-     - 0x0
-     - [31:0] sticky framing error of stream s at bit s
-   * - 0x044
-     - DROP_COUNT
-     - RO
-     - 0x0
-     - [15:0] window reports dropped, saturating
-   * - 0x048
-     - OCCASION_COUNT
-     - RO
-     - 0x0
-     - [15:0] occasions started, modulo 65,536
-   * - 0x04C
-     - DISABLED_BEATS
-     - RO
-     - 0x0
-     - [15:0] beats of disabled streams dropped, saturating
-   * - 0x050
-     - POWER_STATUS_CLEAR
-     - WO
-     -
-     - [3] write 1 to clear POWER_ERROR
-
-Unused bits read as 0. STATUS reads 0x87 after a core reset with
-``prach_pwr_good`` high and 0x07 with it low.
-
-5.2 Fields
-----------
-
-The fields that need more than their name are described in the next table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Field
-     - Behaviour
-   * - CONTROL.RUN
+     - 0
      - Reads the RUN request as written. Writing 1 is refused with SLVERR
        while the partitions are not on or BIST is running. Cleared by the
        core reset and by isolation. While it is 1 the tone port is open.
-       Occasions start only while it is 1 and no stream is draining (section
-       6.3).
-   * - STATUS.SAFE_OFF
-     - ISOLATED and PARTITION_RESET both 1. VDD_PRACH may be turned off only
-       while it is 1.
-   * - STATUS.ISOLATED
+       Occasions start only while it is 1 and no stream is draining
+       (section 6.3).
+   * - 0x008
+     - STATUS
+     - [0]
+     - SAFE_OFF
+     - RO
+     - 1
+     - ISOLATED and PARTITION_RESET both 1. VDD_PRACH may be turned off
+       only while it is 1.
+   * -
+     -
+     - [1]
+     - ISOLATED
+     - RO
+     - 1
      - The clamps are closed. 0 only after the power-up sequence has ended.
-   * - STATUS.PARTITION_RESET
+   * -
+     -
+     - [2]
+     - PARTITION_RESET
+     - RO
+     - 1
      - The partitions' reset is asserted.
-   * - STATUS.POWER_ERROR
+   * -
+     -
+     - [3]
+     - POWER_ERROR
+     - RO
+     - 0
      - Sticky. Set when ``prach_pwr_good`` falls while SAFE_OFF is 0.
-   * - STATUS.BIST_BUSY
-     - From an accepted START until every partition reports done.
-   * - STATUS.BIST_DONE, BIST_FAIL
-     - All eight partitions done, and any done partition failed.
-   * - STATUS.POWER_GOOD
-     - ``prach_pwr_good`` after its two-flop synchronizer.
-   * - POWER_CONTROL
-     - Writing 1 to either bit isolates the partitions and holds them in
-       reset (section 7). Both bits 0, with power good, start the power-up
+       Cleared by POWER_STATUS_CLEAR and by the core reset.
+   * -
+     -
+     - [4]
+     - BIST_BUSY
+     - RO
+     - 0
+     - From an accepted START until every partition reports done, or until
+       isolation.
+   * -
+     -
+     - [5]
+     - BIST_DONE
+     - RO
+     - 0
+     - All eight partitions done in the last BIST run. Cleared by the next
+       accepted START.
+   * -
+     -
+     - [6]
+     - BIST_FAIL
+     - RO
+     - 0
+     - A done partition failed in the last BIST run.
+   * -
+     -
+     - [7]
+     - POWER_GOOD
+     - RO
+     - pin
+     - ``prach_pwr_good`` after its two-flop synchronizer, which has no
+       reset.
+   * - 0x00C
+     - POWER_CONTROL
+     - [0]
+     - ISOLATE
+     - RW
+     - 1
+     - Either bit at 1 isolates the partitions and holds them in reset
+       (section 7). Both bits 0, with power good, start the power-up
        sequence. ISOLATE is also set by hardware when power-good is lost
-       while SAFE_OFF is 0.
-   * - Staged registers
-     - Read back the staged value. The committed copy, used by the datapath,
-       is loaded from all of them at once by COMMIT and is reset by the core
-       reset to the same reset values. GENERATION counts the COMMITs.
-   * - ROOT_INDEX
-     - Roots 1 to 138. A value of 139 or more is taken modulo 139.
-   * - WINDOW
-     - Only windows that lie wholly within lags 0 to 255 are evaluated.
-       WINDOW_LENGTH = 0 or WINDOW_COUNT = 0 gives no window.
-   * - THRESHOLD_FACTOR
+       while SAFE_OFF is 0. Acts only when WSTRB[0] is 1.
+   * -
+     -
+     - [1]
+     - PARTITION_RESET
+     - RW
+     - 1
+     - As ISOLATE.
+   * - 0x010
+     - BIST_CONTROL
+     - [0]
+     - START
+     - WO
+     - none
+     - Writing 1 starts BIST (section 8). Writing 0 has no effect.
+   * - 0x014
+     - BIST_RESULT
+     - [7:0]
+     - FAIL
+     - RO
+     - 0x00
+     - Partition p failed at bit p. Cleared by an accepted START.
+   * -
+     -
+     - [15:8]
+     - DONE
+     - RO
+     - 0x00
+     - Partition p done at bit 8 + p. Cleared by an accepted START.
+   * - 0x018
+     - COMMIT
+     - [31:0]
+     -
+     - WO
+     - none
+     - Any write loads the committed set from all staged registers at one
+       ``clk`` edge and increments GENERATION. Data and strobes are ignored.
+   * - 0x01C
+     - GENERATION
+     - [7:0]
+     - GENERATION
+     - RO
+     - 0x00
+     - COMMIT count, modulo 256.
+   * - 0x020
+     - ROOT_COUNT
+     - [1:0]
+     - ROOT_COUNT
+     - RW staged
+     - 0
+     - Roots - 1. Acts only when WSTRB[0] is 1.
+   * - 0x024
+     - ROOT_INDEX
+     - [8r+7:8r]
+     - ROOT_INDEX_r
+     - RW staged
+     - 0x04030201
+     - Root u of slot r, 1 to 138. A value of 139 or more is taken modulo
+       139.
+   * - 0x028
+     - ROOT_SHIFT
+     - [8r+7:8r]
+     - ROOT_SHIFT_r
+     - RW staged
+     - 0x00000000
+     - Shift d_u of slot r.
+   * - 0x02C
+     - STREAM_ENABLE
+     - [31:0]
+     - STREAM_ENABLE
+     - RW staged
+     - 0x00000000
+     - Stream s enabled at bit s (section 3.3).
+   * - 0x030
+     - WINDOW
+     - [7:0]
+     - WINDOW_LENGTH
+     - RW staged
+     - 0xFF
+     - Lags in a window. Only windows that lie wholly within lags 0 to 255
+       are evaluated. WINDOW_LENGTH = 0 or WINDOW_COUNT = 0 gives no window.
+   * -
+     -
+     - [13:8]
+     - WINDOW_COUNT
+     - RW staged
+     - 0x01
+     - Windows a root.
+   * - 0x034
+     - THRESHOLD_FACTOR_01
+     - [15:0], [31:16]
+     - factor of slots 0, 1
+     - RW staged
+     - 0x0000
      - T_r = (N x factor) >> 24, N the noise sum of the occasion's buffer.
+   * - 0x038
+     - THRESHOLD_FACTOR_23
+     - [15:0], [31:16]
+     - factor of slots 2, 3
+     - RW staged
+     - 0x0000
+     - As THRESHOLD_FACTOR_01.
+   * - 0x040
+     - FRAMING_ERROR
+     - [31:0]
+     - FRAMING_ERROR
+     - W1C
+     - 0x00000000
+     - Sticky framing error of stream s at bit s (section 3.2).
+   * - 0x044
+     - DROP_COUNT
+     - [15:0]
+     - DROP_COUNT
+     - RO
+     - 0x0000
+     - Window reports dropped since the core reset, saturating at 65,535.
+   * - 0x048
+     - OCCASION_COUNT
+     - [15:0]
+     - OCCASION_COUNT
+     - RO
+     - 0x0000
+     - Occasions started since the core reset, modulo 65,536.
+   * - 0x04C
+     - DISABLED_BEATS
+     - [15:0]
+     - DISABLED_BEATS
+     - RO
+     - 0x0000
+     - Beats of disabled streams dropped, saturating at 65,535. Beats
+       discarded while a stream drains (section 6.3) are not counted.
+   * - 0x050
+     - POWER_STATUS_CLEAR
+     - [3]
+     - POWER_ERROR
+     - WO
+     - none
+     - Writing 1 clears STATUS.POWER_ERROR. Acts only when WSTRB[0] is 1.
 
-5.3 Access rules
+STATUS reads 0x87 after a core reset with ``prach_pwr_good`` high and 0x07
+with it low. The staged registers read back the staged value. The committed
+copy, used by the datapath, is loaded from all of them at once by COMMIT and
+is reset by the core reset to the same reset values, so after a core reset
+alone the staged values and the committed set differ until the next COMMIT.
+
+5.2 Access rules
 ----------------
 
 A read or write of an address that is not in the map gets SLVERR, and a read
@@ -617,18 +756,47 @@ then returns 0. A write to a read-only register gets SLVERR and has no
 effect. Byte lanes whose strobe is 0 keep their old value in the staged
 registers and in FRAMING_ERROR (a 1 in a lane with strobe 0 clears nothing).
 CONTROL, POWER_CONTROL, BIST_CONTROL, POWER_STATUS_CLEAR and ROOT_COUNT act
-only when WSTRB[0] is 1, and WINDOW takes its two low lanes. COMMIT ignores
-the data and the strobes. Besides these, SLVERR is returned for a refused
-RUN or BIST start (sections 5.2 and 8) and for an access to a core-domain
-register that meets the core reset (section 6).
+only when WSTRB[0] is 1, and WINDOW takes its two low lanes. Such a write
+with WSTRB[0] at 0 gets OKAY and has no effect. COMMIT ignores the data and
+the strobes. Besides these, SLVERR is returned for a refused RUN or BIST
+start (sections 5.1 and 8) and for an access to a core-domain register that
+meets the core reset (section 6).
 
-The slave holds one write and one read. AWREADY and WREADY are high while
-their holding register is empty, so address and data may come in either
-order. A write is carried out once both are held and the previous write
-response has been taken. A write to a staged register is answered one
-``axil_clk`` cycle after both halves are held, and a write to a core-domain
-register two cycles after. A read returns its data one cycle after its
-address is accepted, once the previous read response has been taken.
+5.3 Channel timing
+------------------
+
+The slave holds one write and one read. AWREADY and WREADY are each high
+while their holding register is empty, so address and data may come in
+either order or together. Once a half is held its ready stays low until the
+write has been answered. A write is carried out once both halves are held
+and the previous write response has been taken. Its BVALID then rises at the
+next ``axil_clk`` edge for a staged register, a read-only or unmapped
+address, or a core-domain register during the core reset, and at the edge
+after that for any other core-domain register. A read samples its register
+at the edge that raises its RVALID, one edge after its address is accepted
+when the previous read response has been taken, and later otherwise. ARREADY
+is high while the read holding register is empty, so a second address may be
+taken while a response waits.
+
+A write changes its register at the ``clk`` edges given in the next table,
+counted from the edge that raises its BVALID (edge 0). Both clocks share
+that edge, because their rising edges are aligned.
+
+=================================================  ============================
+Write                                              Takes effect at
+=================================================  ============================
+staged register                                    edge 0
+CONTROL, COMMIT (committed set and GENERATION),    edge -1
+FRAMING_ERROR clear
+POWER_CONTROL bits, POWER_STATUS_CLEAR, BIST       edge 0
+START (BIST_BUSY, BIST_RESULT cleared, start
+pulse to the partitions)
+STATUS after POWER_CONTROL                         edge 1 or later (section 7)
+=================================================  ============================
+
+A read returns the new value when its RVALID rises at a later edge than the
+one at which the write takes effect, and the old value otherwise. Every
+field of one read is sampled at one edge.
 
 6 Resets
 ========
@@ -678,9 +846,11 @@ together have the effects of both.
 for at least 4 ``axil_clk`` cycles. Both assert asynchronously, and each
 synchronized copy stays asserted for the pulse plus two edges of its clock,
 so every register behind it is reset at a clock edge and a request waiting
-between the clocks is aborted. The partitions' own reset is held by the
-power controller for 32 cycles at every power-up (section 7), so no reset
-pin needs to cover the partition pipelines.
+between the clocks is aborted. The two resets are together when their pins
+overlap. Their synchronized copies then overlap for at least two ``clk``
+edges, which clears the stream positions. The partitions' own reset is held
+by the power controller for 32 cycles at every power-up (section 7), so no
+reset pin needs to cover the partition pipelines.
 
 The core domain leaves reset two ``clk`` edges after ``rst_n`` rises. The
 AXI4-Lite readies return two ``axil_clk`` edges after the later of
@@ -710,9 +880,12 @@ port reopens.
 
 The partitions are powered down and up in the order given in the
 *Ulexite-PRACH integration notes*. The timing of the power controller is
-given in the next table, in ``clk`` cycles from the cycle in which a
-POWER_CONTROL write reaches the core domain or ``prach_pwr_good`` changes at
-its pin.
+given in the next table in ``clk`` edges. For a POWER_CONTROL write, edge 0
+is the edge that raises its BVALID. For ``prach_pwr_good``, edge 1 is the
+first ``clk`` edge after the pin changes. When the change falls in the setup
+window of edge 1, the two-flop synchronizer may take it one edge later, and
+every later edge of that row moves by one. A field that changes at edge N
+is returned by a read whose RVALID rises after edge N (section 5.3).
 
 .. list-table::
    :header-rows: 1
@@ -720,30 +893,37 @@ its pin.
 
    * - Event
      - Outcome
-   * - POWER_CONTROL with a bit at 1
-     - After 2 cycles the clamps close and the partition reset asserts in
-       the same edge. SAFE_OFF reads 1 from then. RUN is cleared and open
-       occasions get aborted summaries.
-   * - POWER_CONTROL = 0 with power good
-     - After 2 cycles the partition reset is held for 32 cycles with the
-       clock running, then released. 8 cycles later the clamps open and
-       ISOLATED reads 0, 42 cycles after the write.
+   * - POWER_CONTROL with a bit at 1, partitions on
+     - The POWER_CONTROL bits change at edge 0. At edge 1 the clamps close,
+       the partition reset asserts, and ISOLATED, PARTITION_RESET and
+       SAFE_OFF change to 1. RUN changes to 0 at edge 2. Open occasions get
+       aborted summaries.
+   * - POWER_CONTROL = 0 with power good, partitions off
+     - At edge 1 the sequence starts with the partition reset held. At
+       edge 33, after 32 cycles of reset with the clock running, the reset
+       is released and PARTITION_RESET and SAFE_OFF change to 0. At edge 41
+       the clamps open and ISOLATED changes to 0.
    * - A bit written to 1 during that sequence
-     - The sequence stops at once, the clamps stay closed and the reset is
+     - The sequence stops at edge 1, the clamps stay closed and the reset is
        asserted again.
    * - ``prach_pwr_good`` falls, SAFE_OFF = 0
-     - After 3 cycles (two-flop synchronizer) the clamps close and the
-       partition reset asserts. POWER_ERROR and ISOLATE are set, RUN is
-       cleared, and open occasions get summaries with bits [39] and [38].
+     - POWER_GOOD changes to 0 at edge 2. At edge 3 the clamps close, the
+       partition reset asserts, and POWER_ERROR and ISOLATE are set. RUN
+       changes to 0 at edge 4, and open occasions get summaries with bits
+       [39] and [38].
    * - ``prach_pwr_good`` falls, SAFE_OFF = 1
-     - Only STATUS.POWER_GOOD changes.
+     - Only POWER_GOOD changes, at edge 2. A fall during the first 32
+       cycles of the power-up sequence, while PARTITION_RESET is 1, is of
+       this kind. The sequence then waits and starts again at edge 3 after
+       power-good returns.
    * - ``prach_pwr_good`` returns after a loss
      - Nothing changes until software writes POWER_CONTROL = 0, since the
        loss set ISOLATE. POWER_ERROR stays set until 1 is written to
-       POWER_STATUS_CLEAR bit 3.
+       POWER_STATUS_CLEAR bit 3. Clearing it is not needed for the power-up.
    * - ``prach_pwr_good`` rises with both POWER_CONTROL bits at 0
-     - The partition reset is released 35 cycles later (synchronizer, one
-       cycle, 32 cycles of hold) and the clamps open 8 cycles after that.
+     - POWER_GOOD changes to 1 at edge 2. The sequence starts at edge 3, the
+       partition reset is released at edge 35, and the clamps open at
+       edge 43.
 
 8 Memory BIST
 =============
@@ -752,7 +932,7 @@ A write of 1 to BIST_CONTROL.START is accepted (OKAY) only while the
 partitions are on, the RUN request and RUN are 0, no BIST runs, no occasion,
 combine output or summary is outstanding, and both tone buffers are free
 with no beat held or in flight. Otherwise it gets SLVERR and has no effect.
-A beat held through a core reset counts, so after a core reset START is
+A beat held through a core reset or an isolation counts, so START is then
 refused until RUN has let that beat through.
 
 An accepted start clears BIST_RESULT, sets BIST_BUSY and starts March C- in
@@ -761,8 +941,9 @@ delay lines 128 and 64, banks -1, 0 and +1). The tone port stays closed and
 no occasion starts while BIST runs, and a RUN = 1 write gets SLVERR. A
 partition's done and fail are ignored for 15 cycles after the start, then
 collected. BIST_BUSY falls when all eight partitions are done, about 10,900
-cycles after the start. Isolation or loss of power-good ends a running BIST,
-leaving BIST_DONE at 0 and BIST_RESULT partial.
+cycles after the start. Isolation or loss of power-good ends a running BIST
+one edge after the clamps close, leaving BIST_DONE at 0 and BIST_RESULT
+partial.
 
 9 Partition ports
 =================
@@ -771,10 +952,11 @@ leaving BIST_DONE at 0 and BIST_RESULT partial.
 -------------
 
 The ports of ``prach_corr`` are listed in the next table, all on ``clk``.
-The budget is the outside delay (maximum, minimum 0 ps) at 941 ps, which
-leaves 443 ps inside the partition after the setup uncertainty (2500 ps and
-2472 ps in shift). Each input is registered at the port inside the partition
-and each output leaves a register at the port.
+The budget is the outside delay (maximum, minimum 0 ps), half the period:
+470.5 ps at 941 ps, which leaves 442.5 ps inside the partition after the
+setup uncertainty, and 2500 ps in shift, which leaves 2472 ps. Each input is
+registered at the port inside the partition and each output leaves a
+register at the port.
 
 .. list-table::
    :header-rows: 1
@@ -793,127 +975,129 @@ and each output leaves a register at the port.
    * - ``rst_n``
      - in
      - 1
-     - 470, 941 max
-     - Reset from the top's power controller, synchronized inside
+     - 470.5
+     - Reset from the top's power controller, synchronized inside. In the
+       functional and BIST modes it is bounded to 941 ps from the pin, with
+       no hold check
    * - ``tone_data``
      - in
      - 64
-     - 470
+     - 470.5
      - Beat, tone 139 already zero
    * - ``tone_stream``
      - in
      - 2
-     - 470
+     - 470.5
      - Local stream
    * - ``tone_beat``
      - in
      - 7
-     - 470
+     - 470.5
      - Beat index 0 to 69
    * - ``tone_last``
      - in
      - 1
-     - 470
+     - 470.5
      - Last beat of the stream's occasion
    * - ``tone_valid``
      - in
      - 1
-     - 470
+     - 470.5
      - Beat for this partition
    * - ``tone_buffer``
      - in
      - 1
-     - 470
+     - 470.5
      - Target buffer, 0 for A, 1 for B
    * - ``occ_start``
      - in
      - 1
-     - 470
+     - 470.5
      - Start an occasion, one-cycle pulse
    * - ``occ_buffer``
      - in
      - 1
-     - 470
+     - 470.5
      - Buffer to process
    * - ``occ_parity``
      - in
      - 1
-     - 470
+     - 470.5
      - Occasion number bit 0
    * - ``cfg_root_count``
      - in
      - 2
-     - 470
+     - 470.5
      - Roots - 1
    * - ``cfg_root_index``
      - in
      - 32
-     - 470
+     - 470.5
      - Root u of slot r at [8r+7:8r]
    * - ``cfg_root_shift``
      - in
      - 32
-     - 470
+     - 470.5
      - Shift d_u of slot r at [8r+7:8r]
    * - ``cfg_stream_enable``
      - in
      - 4
-     - 470
+     - 470.5
      - This partition's four stream enables
    * - ``prof_data``
      - out
      - 34
-     - 470
+     - 470.5
      - Combined lag c[l], 0 while ``prof_valid`` is low
    * - ``prof_valid``
      - out
      - 1
-     - 470
+     - 470.5
      - High for 256 consecutive cycles a root
    * - ``prof_first``
      - out
      - 1
-     - 470
+     - 470.5
      - Lag 0
    * - ``prof_last``
      - out
      - 1
-     - 470
+     - 470.5
      - Last root of its occasion
    * - ``prof_root``
      - out
      - 2
-     - 470
+     - 470.5
      - Root slot
    * - ``prof_parity``
      - out
      - 1
-     - 470
+     - 470.5
      - Occasion parity
    * - ``mbist_start``
      - in
      - 1
-     - 470
+     - 470.5
      - BIST start, one-cycle pulse
    * - ``mbist_done``
      - out
      - 1
-     - 470
+     - 470.5
      - Level, cleared by the next start
    * - ``mbist_fail``
      - out
      - 1
-     - 470
+     - 470.5
      - Level, valid with ``mbist_done``
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     - 470
+     - 470.5
      - Scan controls
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4
-     - 470
+     - 470.5
      - Four chains, ``scan_out`` tied low in the RTL
 
 ``prof_root``, ``prof_parity`` and ``prof_last`` are constant over a root's
@@ -955,8 +1139,11 @@ of ``occ_start`` and B that of a beat.
 10 Requests that meet
 =====================
 
-The outcome wherever two requests can meet on one address or resource is
-given in the next table.
+10.1 Register interface
+-----------------------
+
+The outcomes where two requests meet on the register interface are given in
+the next table. Edges are counted as in section 5.3.
 
 .. list-table::
    :header-rows: 1
@@ -964,60 +1151,173 @@ given in the next table.
 
    * - Case
      - Outcome
-   * - Read and write of one register in one cycle
-     - The read and write channels are independent. A read accepted at the
-       same edge as the write's last half returns the old value. A read
-       accepted at the edge that raises the write's BVALID, or later, returns
-       the new value. One accepted in between returns the whole old or the
-       whole new value.
+   * - Read and write of one register, the read address and the write's
+       last half accepted at one edge
+     - The read returns the old value. Its RVALID rises at the next edge,
+       when the previous read response has been taken, which is no later
+       than the edge at which the write takes effect. If the previous read
+       response is still waiting, the read returns the value at the edge
+       that raises its RVALID.
+   * - Read accepted at the edge that raises the write's BVALID, or later
+     - Returns the new value.
+   * - Read accepted after the write's last half and before its BVALID
+       (core-domain registers only)
+     - Returns the whole old or the whole new value, by the rule of section
+       5.3.
+   * - AW before W, W before AW, or both at one edge
+     - The same outcome. Each half is taken while its holding register is
+       empty, and the write is carried out at the first edge at which both
+       are held and no write response is waiting. A second AW or W waits
+       with its ready low until the write has been answered.
    * - Two writes
-     - Carried out one at a time in the order their halves are held.
+     - Carried out one at a time, in the order in which they are held.
+   * - Two reads
+     - Answered one at a time, in order. The second address is held while
+       the first response waits.
+   * - A write and a read of different registers
+     - Independent. The order between them is free.
    * - COMMIT in the cycle of an occasion start
-     - The committed set and GENERATION change at one ``clk`` edge. An
-       occasion started in that cycle takes the old set and old generation,
-       and the new set applies from the next start.
+     - The committed set and GENERATION change at edge -1 of the COMMIT. An
+       occasion whose start is registered at that edge takes the old set and
+       old generation, and the new set applies from the next start.
    * - COMMIT in the cycle a buffer opens
      - The buffer latches the old stream enables.
+   * - Write to a staged register while a COMMIT is outstanding
+     - AWREADY and WREADY stay low until the COMMIT has been answered, and
+       the staged write is carried out only after the COMMIT's BVALID has
+       been taken. It never enters the set that this COMMIT copies, and the
+       next COMMIT takes it.
    * - Staged write during an occasion
      - No effect on any occasion until COMMIT.
-   * - BIST START while isolated, in partition reset or with power-good low
-     - SLVERR, no effect.
-   * - BIST START during an occasion, combine or pending summary, with tones
-       received, with RUN requested or during BIST
-     - SLVERR, no effect.
-   * - RUN = 1 while BIST runs or the partitions are not on
-     - SLVERR, RUN stays 0.
+   * - RUN = 0 in the cycle of an occasion start
+     - An occasion whose start is registered at edge -1 of the write starts
+       and runs to its summary. No later occasion starts.
+   * - Framing error and its W1C clear in one cycle
+     - The bit stays set.
+   * - Power-good loss and POWER_STATUS_CLEAR in one cycle
+     - POWER_ERROR stays set.
+   * - POWER_CONTROL write and power-good loss in one cycle, SAFE_OFF at 0
+     - The loss wins. ISOLATE and POWER_ERROR are set whatever was written,
+       PARTITION_RESET takes the written bit, and the partitions go off.
+   * - A request and a core reset or an AXI4-Lite reset
+     - Section 6.1.
+
+10.2 Tone and report streams
+----------------------------
+
+The outcomes where requests meet on the two streams are given in the next
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - TLAST on a beat of a disabled stream
+     - The beat is taken, dropped and counted in DISABLED_BEATS. It ends
+       that stream's occasion as it would for an enabled stream (section
+       3.2), with no framing error, and the stream's next beat begins its
+       next occasion.
+   * - Beats of a disabled stream while every buffer is in use
+     - Taken and dropped. They stall the port only for the one cycle of
+       their occasion's first beat (section 3.4).
+   * - Beat that needs a buffer in use
+     - The port stalls until the buffer is freed (section 3.4).
+   * - Beat two occasions ahead of an enabled stream
+     - The port stalls until isolation or a core reset (section 3.4).
+   * - RUN = 0 during an occasion
+     - The tone port closes one cycle after RUN changes (a beat taken in
+       that cycle is held) and no occasion starts. The running occasion
+       finishes with its summary. RUN = 1 resumes where the streams stopped.
    * - RUN = 1 while streams drain
      - OKAY. The tone port opens and discards the draining beats, and
        occasions start only after every enabled stream has drained.
+   * - Report FIFO full
+     - Window reports dropped and counted, summaries stored (section 4.2).
+   * - ``m_rpt_tready`` low
+     - After two pending summaries no occasion starts, then the tone port
+       stalls when a beat needs a busy buffer.
+   * - ``m_rpt_tready`` low during a core reset
+     - TVALID falls at the assertion whatever TREADY does. The presented
+       beat and the FIFO are lost, and TREADY is ignored until the next
+       beat, which needs a new occasion. The packet is torn (section 4.3).
+   * - ``m_rpt_tready`` low during an AXI4-Lite reset
+     - No effect on the report stream.
+   * - Isolation while ``m_rpt_tready`` is low
+     - The aborted summaries are stored, since room for two is kept, and
+       are sent in start order after the window reports already stored.
+   * - Pass-through bus and any other request
+     - Independent. The bus has no handshake and never stalls, and its order
+       against every other port is free.
+   * - Window report and summary beat in one cycle
+     - Cannot occur. An occasion's summary follows its last window report by
+       at least one cycle, and an aborted summary waits while a report is on
+       its way to the FIFO.
+
+10.3 Power control and BIST
+---------------------------
+
+The outcomes where requests meet on the power controller and BIST are given
+in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - BIST START while RUN or the RUN request is 1
+     - SLVERR, no effect.
+   * - BIST START while isolated, in partition reset or with power-good low
+     - SLVERR, no effect.
+   * - BIST START during an occasion, combine or pending summary, with tones
+       received, or during BIST
+     - SLVERR, no effect.
+   * - RUN = 1 while BIST runs or the partitions are not on
+     - SLVERR, RUN stays 0.
    * - RUN = 1 in the cycle isolation begins
      - OKAY, but the request is cleared one cycle later and no occasion
        starts.
    * - BIST START accepted in the cycle isolation begins
      - OKAY, and the isolation then ends the BIST at once, with BIST_DONE
        at 0.
-   * - POWER_CONTROL write and power-good loss in one cycle
-     - With SAFE_OFF at 0 the loss wins. ISOLATE and POWER_ERROR are set
-       whatever was written.
-   * - RUN = 0 during an occasion
-     - The tone port closes in the next cycle (a beat taken in that cycle is
-       held) and no occasion starts. The running occasion finishes with its
-       summary. RUN = 1 resumes where the streams stopped.
    * - Isolation during an occasion
      - Open occasions get aborted summaries, buffers are freed, streams
        drain (section 6.3).
    * - Power-good loss during an occasion
      - As isolation, with POWER_ERROR, ISOLATE and summary bit [38] set.
-   * - Framing error and its W1C clear in one cycle
-     - The bit stays set.
-   * - Power-good loss and POWER_STATUS_CLEAR in one cycle
-     - POWER_ERROR stays set.
-   * - Report FIFO full
-     - Window reports dropped and counted, summaries stored (section 4.2).
-   * - ``m_rpt_tready`` low
-     - After two pending summaries no occasion starts, then the tone port
-       stalls when a beat needs a busy buffer.
-   * - Beat needs a buffer in use
-     - The port stalls until the buffer is freed (section 3.4).
-   * - Core reset or AXI4-Lite reset during a request
-     - Section 6.1.
+   * - Isolation or power-good loss during BIST
+     - BIST ends, BIST_DONE stays 0 and BIST_RESULT holds what was collected
+       (section 8).
+   * - Power-good loss during the power-up sequence
+     - An error only after the partition reset has been released (section
+       7).
+
+10.4 Partition ports
+--------------------
+
+The outcomes where requests meet at the partition's ports are given in the
+next table. The top never sends the cases marked as not allowed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - ``occ_start`` before the last cycle of the running occasion
+     - Ignored. Not allowed, and an RTL assertion flags it.
+   * - ``occ_start`` in the last cycle of the running occasion
+     - Taken, back to back.
+   * - Beat and ``occ_start`` in one cycle, to different buffers
+     - Both taken. The beat is written into the other buffer.
+   * - Beat to the buffer that the running occasion reads
+     - Not allowed. The write would change the occasion's tones, and an RTL
+       assertion flags it.
+   * - ``mbist_start`` during BIST
+     - BIST starts again at the first macro, with done and fail cleared.
+   * - ``mbist_start`` during an occasion
+     - Not allowed. BIST takes the macros from the datapath, and that
+       occasion's profiles are undefined. The top refuses such a start
+       (section 8), and no assertion checks it in the partition.

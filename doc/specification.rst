@@ -25,9 +25,11 @@ corner, 0.63 V and 100 C. One profile takes 256 cycles, and an occasion of
 four roots takes 13,312 cycles in every partition at once.
 
 The ports and registers are specified in the *Ulexite-PRACH interface*
-document. Power sequencing, the bump map and pin order are in the
+document. Power sequencing, the clock insertion delays, the constraints by
+mode, the bump map and the rebuilding of the views are in the
 *Ulexite-PRACH integration notes*, and the plan review is kept in the
-*Ulexite-PRACH design review*.
+*Ulexite-PRACH design review*. The pin order tables are generated from the
+final layouts by ``make handoff``.
 
 2 Levels, domains and clocks
 ============================
@@ -36,18 +38,30 @@ document. Power sequencing, the bump map and pin order are in the
 ----------
 
 The design is hardened in two levels. One partition layout is built and
-placed eight times. The levels are listed in the next table, with the
-instance count planned for each and the count of the first synthesis.
+placed eight times. The levels are listed in the next table.
 
-=========  ==============  ===================  ===============================  =========  ====================
-Level      Module          Supply               Routing                          Planned    First synthesis
-=========  ==============  ===================  ===============================  =========  ====================
-partition  ``prach_corr``  VDD_PRACH, VSS       M1 to M6, supply pins on M6      26,000     41,911 (W = 12)
-top        ``prach_top``   VDD, VSS, VDD_PRACH  M1 to M7 signal, M8, M9 supply   14,000     not synthesized yet
-=========  ==============  ===================  ===============================  =========  ====================
+=========  ==============  ===================  ===============================
+Level      Module          Supply               Routing
+=========  ==============  ===================  ===============================
+partition  ``prach_corr``  VDD_PRACH, VSS       M1 to M6, supply pins on M6
+top        ``prach_top``   VDD, VSS, VDD_PRACH  M1 to M7 signal, M8, M9 supply
+=========  ==============  ===================  ===============================
 
-The size check of each level allows twice its planned count (52,000 and
-28,000 instances).
+The planned sizes are corrected to the first synthesis, as the next table
+shows. The partition was synthesized at ``IDFT_WIDTH`` 12, the bottom of its
+range (section 4.4). The ``cells`` setting of the limits stays at twice each
+estimate, and the size check allows 1.5 times that setting.
+
+=========  ========  ===============  ==============  ===========  ===========
+Level      Estimate  First synthesis  Planned         ``cells``    Size check
+=========  ========  ===============  ==============  ===========  ===========
+partition  26,000    41,866           42,000          52,000       78,000
+top        14,000    28,159           28,000          28,000       42,000
+=========  ========  ===============  ==============  ===========  ===========
+
+The design is therefore planned at about 363,000 instances (eight partitions
+and the top), not the 222,000 of the estimates. Nothing is padded or cut to
+meet the estimates.
 
 2.2 Power domains
 -----------------
@@ -323,8 +337,7 @@ IDFT_WIDTH  Instances  Flops   Area (um2)
 ==========  =========  ======  ==========
 
 Every width is above the estimate. The three twiddle multipliers are the
-largest units (20,400 cells together at W = 14). With 12 as its default the
-RTL then gave 41,911 instances, 4,646 flops and 9,303.4 um2.
+largest units (20,400 cells together at W = 14).
 
 5 Top
 =====
@@ -462,7 +475,8 @@ Every signal pin is on the north edge on M5, one pin every eight tracks
 are the scan inputs and test controls, the reset and BIST pins, the
 configuration inputs, the clock (x = 83.29 um, at the middle of the edge),
 the tone and occasion inputs, the profile outputs and the scan outputs. The
-full order is given in the integration notes.
+full order is in the pin table that ``make handoff`` generates from the
+final layout (integration notes, section 7).
 
 The partition grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps
 (0.288 um) at a 2.7 um pitch, twice the stock density, for the partition's
@@ -513,13 +527,13 @@ All top logic is in the spine. The tone broadcast has its first stage at the
 spine centre, its second stage as one copy for each half of the die and its
 third stage as one copy beside each column, which alone drives the tone,
 occasion and configuration pins of the partitions above and below it. Only
-the third stage works within the 470 ps left outside the partition (section
-7.2). The paths from the first and second stages have a full cycle less the
-setup uncertainty (913 ps) for their wires along the spine. The profile port
-registers sit beside each partition's port edge. Tones, AXI4-Lite, clocks,
-resets and test pins enter on the south edge over the centre channel
-(x = 351.67 to 363.46 um), and reports leave on the north edge over the same
-channel.
+the third stage works within the 470.5 ps left outside the partition
+(section 7.2). The paths from the first and second stages have a full cycle
+less the setup uncertainty (913 ps) for their wires along the spine. The
+profile port registers sit beside each partition's port edge. Tones,
+AXI4-Lite, clocks, resets and test pins enter on the south edge over the
+centre channel (x = 351.67 to 363.46 um), and reports leave on the north
+edge over the same channel.
 
 The pass-through bus enters on the west edge and leaves on the east edge at
 the spine's height. Its first stage is held in a 40 um wide region centred
@@ -546,17 +560,21 @@ spine to every partition's clock pin, at the middle of its port edge, and to
 the top's registers. ``axil_clk`` is balanced to ``clk`` at the top's
 registers, since the paths between them are timed as synchronous paths.
 
-Each partition's own tree has an insertion delay of about 250 ps at SS
-(planned, taken per corner from the partition's timing view once it is
-built). The top's tree reaches each partition's clock pin earlier than the
-top's registers by that delay, at every corner, so that the partition's port
-registers and the top's boundary registers share one edge. Balancing at the
-pins instead would leave about 120 ps of hold to fix on about 1,100 boundary
-paths, and padding only the boundary registers would move the top's port
-registers about 93 ps off the mean arrival. The target is that flat timing
-shows every boundary and port register within 47 ps (5% of the period) of
-the top's mean arrival at SS and FF. None of these clock figures is measured
-yet.
+Each partition's own tree was planned at an insertion delay of about 250 ps
+at SS. The routed partition has less, and its figures at each corner are
+given in the integration notes, section 1.2. The top's tree reaches each
+partition's clock pin earlier than the top's registers by that delay, at
+every corner, so that the partition's port registers and the top's boundary
+registers share one edge. The delay is taken per corner from the partition's
+timing view. Balancing at the pins instead would leave about 120 ps of hold
+to fix on about 1,100 boundary paths, and padding only the boundary
+registers would move the top's port registers about 93 ps off the mean
+arrival. The target is that flat timing shows every boundary and port
+register within 47 ps (5% of the period) of the top's mean arrival at SS and
+FF. The routed top meets this window at the partition clock pins and at its
+port and boundary registers (run records *prach_top global and detailed
+route* and *Layout figures and static IR maps*), and so does its flat timing
+with the partitions' netlists (run record *Flat timing of the routed top*).
 
 7.2 Port budgets
 ----------------
@@ -572,10 +590,10 @@ an input the register is the column copy of the tone broadcast (section
 =================================  ========  ===============  ==================
 Segment                            941 ps    5000 ps (shift)  Constraint
 =================================  ========  ===============  ==================
-top register to partition pin      470       2500             input delay, max
-partition pin to port register     443       2472             left inside
-port register to partition pin     443       2472             left inside
-partition pin to top register      470       2500             output delay, max
+top register to partition pin      470.5     2500             input delay, max
+partition pin to port register     442.5     2472             left inside
+port register to partition pin     442.5     2472             left inside
+partition pin to top register      470.5     2500             output delay, max
 =================================  ========  ===============  ==================
 
 The top side covers the clock to output, the spine wire with its repeaters
@@ -606,8 +624,8 @@ in the integration notes.
 The peak draw is the testbench's sustained run. The plan counts about 26 mW
 a partition, of which the macros take 16 mW (3 mW for each
 ``fakeram_256x128`` and 2 mW for each two-port macro, all active), and about
-15 mW for the top. The figures come from ``signoff`` at TT with the
-workload's activity once both levels are built.
+15 mW for the top. ``signoff`` measures power at TT with the workload's
+activity (section 9.8).
 
 8.3 Power grid and bumps
 ------------------------
@@ -757,7 +775,9 @@ four-state simulation (Icarus) in which no control output may be unknown
 after both resets at minimum length. ``make scan-shift-corr`` and ``make
 scan-shift-top`` shift patterns through every chain of a placed database at
 5 ns. ``make check-upf`` checks the power intent against the synthesized top.
-Flat timing across both levels is not built yet.
+``make flat-timing`` times the routed top with all eight partitions' final
+netlists and SPEF, flat, in every mode at SS and FF (run record *Flat timing
+of the routed top*).
 
 9.4 Scan
 --------
@@ -836,11 +856,11 @@ partition output must be unknown at its clamp. After each power-up every
 functional partition output must be known once the clamps open.
 
 The simulator is Icarus Verilog, four-state, with the kit's cell models
-reduced to their function sections. The run takes about 8,000 ``clk`` cycles,
-and the full netlist of about 374,000 cells simulates at about 3.2 cycles a
-second on one core. The plusargument ``+rail_off_early`` turns the rail off
-before isolation, against the order of the integration notes, and must make
-the run fail.
+reduced to their function sections. The run takes about 8,000 ``clk``
+cycles, and the full netlist (372,143 cells with the routed top) simulates
+at 3.2 to 3.5 cycles a second on one core. The plusargument
+``+rail_off_early`` turns the rail off before isolation, against the order
+of the integration notes, and must make the run fail.
 
 Every register model starts at a random known value at time 0, and the
 partitions' registers take new ones at each power-up of VDD_PRACH, from the
@@ -875,7 +895,6 @@ Figure                             Result
 =================================  ======================
 setup slack at SS                  +15.6 ps
 hold slack at FF                   +7.9 ps
-clock arrival at SS, TT, FF        193.8, 143.3, 115.4 ps
 clock skew                         26.9 ps
 static IR                          0.216%
 cells placed, cell area            42,139, 5,570.9 um2
@@ -885,16 +904,19 @@ power at TT, macros counted twice  74.4 mW
 
 The power figure counts the macros both by their Liberty power and by the
 configured macro figures, 51.3 mW in all, so it is not comparable with the
-estimate of section 8.2.
+estimate of section 8.2. The run's clock insertion delays at each corner are
+given in the integration notes, section 1.2.
 
 10 RTL freeze
 =============
 
-The RTL is frozen at commit a0e5f0c, the last commit that changed
-``rtl/``. The sign-off runs, the layouts of both levels and the figures of
-section 9 are made from it. A later change to ``rtl/`` needs a reason from a
-report, a review finding or a failing test, and is entered in the design
-review document with that reason.
+The RTL was frozen at commit a0e5f0c. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and is entered in
+the design review document with that reason. The signed-off partition layout
+was built from the RTL before afb405b, and sign-off's equivalence check holds
+it to the current RTL. The routed top and the figures of section 9 were made
+before fbb5201, so the third broadcast stage has not been through the top's
+layout yet.
 
 The changes made since are listed in the next table. Each names its
 reason and its entry in the design review document.
@@ -919,14 +941,14 @@ afb405b  Assertions of ``prach_corr``, ``corr_accum``,     LR-05
          IDFT stages address, because each module carried
          functions it never calls and 129 entries of each
          ROM were unreachable.
-next     A third stage of the tone broadcast (sections     LR-07
+fbb5201  A third stage of the tone broadcast (sections     LR-07
          5.2 and 6.2), because flat timing of the routed
          top missed setup by 52.2 ps at SS from the
          second stage over the spine to the partitions'
-         port registers. Synthesis had merged the two half
-         copies of the second stage, so the blocks of
-         copies carry the keep attribute. The partition's
-         inputs keep their timing relative to
+         port registers. Synthesis had merged the two
+         half copies of the second stage, so the blocks
+         of copies carry the keep attribute. The
+         partition's inputs keep their timing relative to
          ``occ_start``.
 =======  ================================================  ========
 
@@ -940,5 +962,6 @@ partition  167.346 x 112.32    core 165.186 x 110.16 at 53.0%, section 6.1
 top        715.122 x 270.0     eight partitions, spine and channels, 6.2
 =========  ==================  ==========================================
 
-Line and branch coverage of the frozen RTL is measured by ``signoff run
---only coverage`` in every CI run, against the 90% bar of section 9.
+Line and branch coverage of the RTL is measured by ``signoff run --only
+coverage`` in every CI run, against the sign-off bar of 90% of lines and 90%
+of branches.
