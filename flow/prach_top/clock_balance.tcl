@@ -128,7 +128,35 @@ set ::balance_scene  $scene
 # Along the 30 um spine the builder's clusters now and then take a register
 # from a neighbouring cluster, up to 125 um from their leaf buffer, and that
 # register's clock edge reached 120 ps at TT. Such a register moves to the
-# leaf buffer nearest to it.
+# leaf buffer of its own clock nearest to it. Without the clock test an
+# axil_clk synchronizer was once moved onto a clk leaf (-291 ps at SS).
+
+# Clock port at the root of a tree net, through its buffers
+proc balance_root_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set input ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach pin [[$iterm getInst] getITerms] {
+                    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" &&
+                        [[$pin getNet] getSigType] ni {POWER GROUND}} {
+                        set input [$pin getNet]
+                    }
+                }
+            }
+        }
+        if {$input eq ""} {
+            error "clock_balance: [$net getName] reaches no clock port"
+        }
+        set net $input
+    }
+    error "clock_balance: [$net getName] is more than 64 buffers from its port"
+}
+
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -144,13 +172,13 @@ foreach net [$block getNets] {
         }
     }
     if {$driver ne "" && [llength $sinks]} {
-        lappend leaves [list $net {*}[$driver getLocation] $sinks]
+        lappend leaves [list $net {*}[$driver getLocation] $sinks [balance_root_port $net]]
     }
 }
 set reach [ord::microns_to_dbu 40.0]
 set moved 0
 foreach leaf $leaves {
-    lassign $leaf net x y sinks
+    lassign $leaf net x y sinks port
     foreach iterm $sinks {
         lassign [[$iterm getInst] getLocation] sink_x sink_y
         if {abs($sink_x - $x) + abs($sink_y - $y) <= $reach} {
@@ -159,7 +187,10 @@ foreach leaf $leaves {
         set nearest ""
         set best 0
         foreach other $leaves {
-            lassign $other other_net other_x other_y
+            lassign $other other_net other_x other_y other_sinks other_port
+            if {$other_port ne $port} {
+                continue
+            }
             set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
             if {$nearest eq "" || $distance < $best} {
                 set nearest $other_net
