@@ -237,7 +237,7 @@ table.
 3 Findings from the layout runs
 ===============================
 
-The layout and netlist runs gave seven findings that changed the plan or
+The layout and netlist runs gave eight findings that changed the plan or
 remain open. They are listed in the next table. A finding that misses timing
 or function is high, a fault of the flow, a check or its accounting is
 medium, and one of the documents alone is low.
@@ -351,6 +351,29 @@ medium, and one of the documents alone is low.
      - open. ``make flat-timing`` on the top rebuilt at fbb5201, not yet
        run. The miss stands in run record *Flat timing of the routed top*
        and in ``signoff/pending``.
+   * - LR-08
+     - medium
+     - Sign-off's static IR of the top read 2.106% on VDD_PRACH and 1.931%
+       on VSS against 1.87%. Each memory was counted twice, once by the
+       kit's Liberty power (2.86 or 5.72 mW internal, 0.129 mW leakage)
+       and once by ``power.macro_mw``, the specification's whole power of
+       the macro. The partition read 74.38 mW, of which 51.29 mW in its
+       seven memories. The IR map showed a band of high drop at each
+       partition's centre line. The solver joins each partition supply
+       terminal to one node at the centre of its pin rectangles, and the
+       partition's 41 M6 pin straps all span its width, so every
+       partition's current enters the top grid on that one line.
+     - Sign-off reads copies of the memory Liberty without power tables
+       (``make macro-libs``). The partition then reads 39.15 mW with
+       16.06 mW in the memories, and the top 1.108% on VDD_PRACH and
+       1.019% on VSS. The band is the solver's model of the partition, not
+       a gap in either grid or the bumps. With the pin straps cut into
+       pieces that carry equal shares of the partition's power, the
+       estimate shows no band, and the as-built model reads about 0.9 mV
+       higher.
+     - ``signoff run --only power,ir`` at both levels with the partition's
+       power given to the top, outside the committed configuration; the
+       full runs of the build of record are open
 
 
 4 RTL review
