@@ -1021,9 +1021,9 @@ module prach_tb;
   // Common sequences
   // ==========================================================================
   // Both resets, then partitions on
-  task automatic restart();
+  task automatic restart(int core_cycles = 8, int axil_cycles = 8);
     tone_flush();
-    both_reset_pulse(8, 8);
+    both_reset_pulse(core_cycles, axil_cycles);
     wait_cycles(8);
     generation      = 0;
     isolation_known = 1'b1;
@@ -1330,24 +1330,32 @@ module prach_tb;
     axil_write_raw(ADDR_WINDOW, 32'hFFFF_FF55, 4'b1101, 0, 0, response, aborted);
     axil_expect(ADDR_WINDOW, 32'h0000_3C55);
 
-    // Readies return two axil_clk edges after the release, at once with test_mode
+    // Readies return two axil_clk edges after the later of rst_n and
+    // axil_rst_n rises, at once with test_mode
     section = "reset release";
-    for (int bypass = 0; bypass < 2; bypass++) begin
-      test_mode = bypass;
-      axil_reset_pulse(AXIL_RESET_MIN);
-      axil_step();
-      check_equal($sformatf("AWREADY at the first edge after release, test_mode %0d", bypass),
-                  s_axil_awready, bypass);
-      axil_step();
-      check_equal($sformatf("AWREADY at the second edge after release, test_mode %0d", bypass),
-                  s_axil_awready, bypass);
-      axil_step();
-      check_equal($sformatf("AWREADY at the third edge after release, test_mode %0d", bypass), s_axil_awready, 1);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int bypass = 0; bypass < 2; bypass++) begin
+        test_mode = bypass;
+        case (kind)
+          0:       axil_reset_pulse(AXIL_RESET_MIN);
+          1:       core_reset_pulse(CORE_RESET_MIN);
+          default: both_reset_pulse(CORE_RESET_MIN, AXIL_RESET_MIN);
+        endcase
+        isolation_known = 1'b1;
+        for (int edges = 0; edges < 3; edges++) begin
+          axil_step();
+          check_equal($sformatf("AWREADY, WREADY, ARREADY %0d axil_clk edges after the %0s reset, test_mode %0d",
+                                edges, release_names[kind], bypass),
+                      {s_axil_awready, s_axil_wready, s_axil_arready},
+                      (bypass || edges == 2) ? 3'b111 : 3'b000);
+        end
+      end
     end
     test_mode = 1'b0;
     axil_expect(ADDR_ID, ID_VALUE);
   endtask
 
+  string       release_names [3]      = '{"AXI4-Lite", "core", "both"};
   logic [11:0] unmapped_addresses [5] = '{12'h03C, 12'h054, 12'h100, 12'h800, 12'hFFC};
   logic [11:0] staged_addresses [7]   = '{ADDR_ROOT_COUNT, ADDR_ROOT_INDEX, ADDR_ROOT_SHIFT, ADDR_STREAM_ENABLE,
                                           ADDR_WINDOW, ADDR_THRESHOLD_01, ADDR_THRESHOLD_23};
@@ -1540,17 +1548,27 @@ module prach_tb;
   // TREADY is low and then continues the torn block, and the block discards
   // the rest of every torn stream occasion, so the first occasion after the
   // reset is the next block.
-  // One occasion done, the next one's tones in flight at a slow rate
-  task automatic traffic_in_flight(int slot, output int first);
+  // Blocks 0 to started - 1 started at full rate, block started in flight
+  // at a slow rate. first is the index of the first report of block 0.
+  task automatic traffic_in_flight(int slot, int started, output int first);
     start_blocks(slot);
     strict_reports = 1'b0;
-    queue_block(slot, 0);
-    wait_occasion_count(1, 2 * OCCASION_LIMIT);
-    write_record(slot, 1);
-    tone_gap_percent = 90;
-    queue_block(slot, 1);
     first = rx_log.size();
-    wait_report_after(first, 2 * OCCASION_LIMIT, section);
+    for (int b = 0; b < started; b++) begin
+      queue_block(slot, b);
+      wait_occasion_count(b + 1, 2 * OCCASION_LIMIT);
+      write_record(slot, b + 1);
+    end
+    tone_gap_percent = 90;
+    queue_block(slot, started);
+  endtask
+
+  // Partitions on after a core reset alone, a record committed and RUN set
+  task automatic resume_after_core_reset(int slot, int record);
+    partitions_on();
+    generation = 0;
+    write_record(slot, record);
+    axil_write(ADDR_CONTROL, 32'h1);
   endtask
 
   task automatic test_reset_core();
@@ -1565,7 +1583,8 @@ module prach_tb;
     bit          aborted;
 
     section = "core reset in mid-traffic";
-    traffic_in_flight(slot, first);
+    traffic_in_flight(slot, 1, first);
+    wait_report_after(first, 2 * OCCASION_LIMIT, section);
 
     // A report beat waits on the port when the reset comes
     rpt_ready_mode = READY_LOW;
@@ -1604,11 +1623,8 @@ module prach_tb;
     axil_expect(ADDR_CONTROL,        32'h0);
 
     section = "after core reset";
-    partitions_on();
-    generation = 0;
-    write_record(slot, 2);
+    resume_after_core_reset(slot, 2);
     axil_expect(ADDR_GENERATION,     32'h1);
-    axil_write(ADDR_CONTROL, 32'h1);
     wait_tones_sent(4 * OCCASION_LIMIT);
     index = check_torn_prefix(first, release_cycle, slot, 0, 0, "torn by core reset");
     expect_group(slot, 2, 0, generation, "after core reset");
@@ -1640,10 +1656,7 @@ module prach_tb;
     queue_block(order_slot, 0);
     isolation_known = 1'b1;
     axil_expect(ADDR_OCCASION_COUNT, 32'h0);
-    partitions_on();
-    generation = 0;
-    write_record(order_slot, 0);
-    axil_write(ADDR_CONTROL, 32'h1);
+    resume_after_core_reset(order_slot, 0);
     wait_tones_sent(4 * OCCASION_LIMIT);
     index = check_torn_prefix(first, release_cycle, order_slot, 0, 0, "torn by core reset, one after another");
     expect_group(order_slot, 0, 0, generation, "after core reset, one after another");
@@ -1666,7 +1679,8 @@ module prach_tb;
     bit          aborted;
 
     section = "axil reset in mid-traffic";
-    traffic_in_flight(slot, first);
+    traffic_in_flight(slot, 1, first);
+    wait_report_after(first, 2 * OCCASION_LIMIT, section);
     checks++;
     if (tone_queue.size() == 0)
       fail("tones were not in flight at the reset");
@@ -1903,13 +1917,7 @@ module prach_tb;
 
     // Afterwards an occasion runs as the model says
     section = "occasion after minimum-length resets";
-    tone_flush();
-    both_reset_pulse(CORE_RESET_MIN, AXIL_RESET_MIN);
-    wait_cycles(8);
-    generation      = 0;
-    isolation_known = 1'b1;
-    expect_queue.delete();
-    partitions_on();
+    restart(CORE_RESET_MIN, AXIL_RESET_MIN);
     rx_log.delete();
     strict_reports = 1'b1;
     rpt_ready_mode = READY_ALWAYS;
@@ -1943,24 +1951,11 @@ module prach_tb;
     string       what = by_power_good ? "power-good lost mid-occasion" : "isolation mid-occasion";
 
     section = what;
-    start_blocks(slot);
-    strict_reports = 1'b0;
-    first = rx_log.size();
-    queue_block(slot, 0);
-    wait_occasion_count(1, 2 * OCCASION_LIMIT);
-    write_record(slot, 1);
-    if (by_power_good) begin
-      tone_gap_percent = 90;
-      queue_block(slot, 1);
+    traffic_in_flight(slot, torn + 1, first);
+    if (by_power_good)
       wait_report_after(first, 2 * OCCASION_LIMIT, section);
-    end else begin
-      queue_block(slot, 1);
-      wait_occasion_count(2, 2 * OCCASION_LIMIT);
-      write_record(slot, 2);
-      tone_gap_percent = 90;
-      queue_block(slot, 2);
+    else
       wait_cycles(1200);
-    end
     checks++;
     if (tone_queue.size() == 0)
       fail("tones were not in flight at isolation");
@@ -2243,7 +2238,8 @@ module prach_tb;
   //                     occasion, pass-through at full rate, FIGURE
   // registers           register map, reset values, SLVERR, strobes, channel
   //                     order, COMMIT and GENERATION, RUN and BIST refused while
-  //                     the partitions are off, power-up and power-down
+  //                     the partitions are off, power-up and power-down, the
+  //                     readies' return after each reset and both together
   // shift_change, ...   model cases: one-root occasions with changed shifts,
   //                     stream enable changes with disabled beats, one stream,
   //                     framing faults, last beat on stream 0 and 28, several
