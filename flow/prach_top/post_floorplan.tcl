@@ -128,10 +128,9 @@ proc steering_region {name insts center low high utilization} {
     $name [llength $insts] $area $left $right $low $high]
 }
 
-# Registers whose instance names match (glob patterns, or regular
-# expressions with match regexp), with the logic of their inputs back to the
-# previous registers. Cells already in a region are left where they are.
-proc stage_cells {patterns {match glob}} {
+# Registers whose instance names match, with the logic of their inputs back
+# to the previous registers. Cells already in a region are left where they are.
+proc stage_cells {patterns} {
   set block [ord::get_db_block]
   set registers {}
   foreach inst [$block getInsts] {
@@ -141,7 +140,7 @@ proc stage_cells {patterns {match glob}} {
     # Database names escape the brackets of bus bits.
     set name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {$match eq "regexp" ? [regexp -- $pattern $name] : [string match $pattern $name]} {
+      if {[string match $pattern $name]} {
         lappend registers $inst
         break
       }
@@ -228,19 +227,3 @@ steering_region sum_east [stage_cells {u_profile_sum.hop_data?2?* u_profile_sum.
 set noise_cells [stage_cells {u_noise_est.*}]
 steering_region noise $noise_cells [expr {$fp(center_x) - 2.0 * $sum_offset - 20.0}] $row_low $row_high 0.5
 
-# Tone fan-out
-# Each column copy of the broadcast drives only its column's partition pins,
-# which face the spine at the column's centre from both rows, so its
-# registers stand there across the spine's height. Each half copy feeds two
-# column copies and stands midway between them. The first index of every
-# column_* and half_* register is its column or half.
-for {set column 0} {$column < 4} {incr column} {
-  set center [expr {$fp(x0) + $column * $fp(column_pitch) + $fp(corr_width) / 2.0}]
-  steering_region tone_column$column [stage_cells [list "^u_tone_fanout\\.column_\\w+\\\[$column\\\]"] regexp] \
-    $center $row_low $row_high 0.5
-}
-for {set half 0} {$half < 2} {incr half} {
-  set center [expr {$fp(x0) + (2 * $half + 0.5) * $fp(column_pitch) + $fp(corr_width) / 2.0}]
-  steering_region tone_half$half [stage_cells [list "^u_tone_fanout\\.half_\\w+\\\[$half\\\]"] regexp] \
-    $center $row_low $row_high 0.5
-}

@@ -8,7 +8,7 @@
 set block [ord::get_db_block]
 foreach region [$block getRegions] {
   set name [$region getName]
-  if {![regexp {^(ports_|sum_|noise|tone_)} $name]} {
+  if {![regexp {^(ports_|sum_|noise)} $name]} {
     continue
   }
   set count 0
