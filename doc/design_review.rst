@@ -346,8 +346,10 @@ medium, and one of the documents alone is low.
        attribute, so that synthesis keeps both half copies and all four
        column copies. Every partition input passes the three stages, so the
        partitions see the same timing relative to ``occ_start`` and the
-       schedule constants are unchanged. Each column copy needs a floorplan
-       region beside its column.
+       schedule constants are unchanged. The global placer puts each column
+       copy beside its loads. Steering regions for the copies raised the
+       placed wire length from 546,890 to 630,084 um, and global route then
+       overflowed after repair, so the copies have none.
      - open. ``make flat-timing`` on the top rebuilt at fbb5201, not yet
        run. The miss stands in run record *Flat timing of the routed top*
        and in ``signoff/pending``.
