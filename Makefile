@@ -124,3 +124,4 @@ ci: bench-top bench-corr early-corr floorplan-check-corr early-top check-upf xch
 -include flow/flat_timing.mk
 -include flow/netlist_sim.mk
 -include flow/figures.mk
+-include flow/handoff.mk

@@ -292,12 +292,28 @@ centre), at least nine points a bump.
 7 Pin order
 ===========
 
-The pin order of both levels is generated from the final layouts by
-``make handoff``, which writes one table a level into
-``build/handoff/<level>/pins.rst`` (``prach_corr`` and ``prach_top``). The
-tables are generated files and are not repeated here. The edges and layers
-that the pin placement follows are given in the *Ulexite-PRACH
-specification*, section 6.
+The pin order of both levels is read from their final layouts
+(``6_final.odb``, the top's from its ECO) by ``scripts/handoff/pins.tcl``.
+``make handoff-pins`` writes the tables to
+``build/handoff/prach_top/pins.rst`` and ``build/handoff/prach_corr/pins.rst``
+and prints them, ``make handoff`` writes them with the other hand-off views
+(section 9), and they are included below from there. Positions are pin
+centres in um from the die's south-west corner, along the pin's edge. A bus
+whose bits follow each other at one pitch on one layer takes one row, from
+its first pin to its last. The edges and layers that the pin placement
+follows are given in the *Ulexite-PRACH specification*, section 6. In the
+upper row the partitions are mirrored about the x axis (MX), so their port
+edge faces the spine with the same west to east order.
+
+7.1 Top
+-------
+
+.. include:: ../build/handoff/prach_top/pins.rst
+
+7.2 Partition
+-------------
+
+.. include:: ../build/handoff/prach_corr/pins.rst
 
 8 Rebuilding the views
 ======================
@@ -325,12 +341,107 @@ Target                 Views written
                        routed top (``build/prach_top/eco/6_final.*``), which
                        sign-off reads. Its detailed route has not yet run to
                        its end.
-``make handoff``       the pin tables of section 7, from the final layouts
+``make handoff``       the hand-off views of both levels (section 9) and the
+                       pin tables of section 7, from the final layouts
 ``make signoff``       every level from RTL to GDS, the sign-off runs and the
                        project's own checks, with each step's result in
                        ``build/signoff/summary.txt``
 =====================  =========================================================
 
-The UPF is kept as source in ``upf/`` and is not generated. In this checkout
-no target writes a Liberty or LEF view of the top. The top is not signed
-off, and its open items stand in ``signoff/pending``.
+The UPF is kept as source in ``upf/`` and is not generated. The top is not
+signed off, and its open items stand in ``signoff/pending``.
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views of both levels from their final files
+into ``build/handoff/prach_corr`` and ``build/handoff/prach_top``, and checks
+them. It reads the partition's ``build/prach_corr/6_final.*`` and the top's
+``build/prach_top/eco/6_final.*`` (``.odb``, ``.gds``, ``.v`` and
+``.spef``) and never starts a flow stage. A missing file stops it with the
+name of the target that builds it. The files of each level are given in the
+next table, where LEVEL is ``prach_corr`` or ``prach_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - Final layout. The top's holds the partition's layout, placed eight
+       times.
+   * - ``LEVEL.lef``
+     - Abstract with the outline, the pins and the obstructions of every
+       layer used.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C).
+   * - ``LEVEL.v``
+     - Final netlist.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Extracted parasitics of each corner.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``,
+       ``LEVEL_mbist.sdc``
+     - Constraints of each mode (section 5).
+   * - ``pins.rst``
+     - Pin order (section 7).
+   * - ``prach_top.upf``, ``prach_top_supply.upf``
+     - Power intent (section 4), with the top only.
+
+Each timing model is written in a session that holds its corner alone,
+because with several corners loaded every model gets the slow clock to
+output delays. It is written from the constraints without their driving
+cell, which would otherwise be counted into every arc, and with no source
+latency on the clocks. The level's insertion delay is given as the clock
+pin's ``min_clock_tree_path`` and ``max_clock_tree_path``. The top's models
+read the partition's model of the same corner, and the partition's models
+must equal the views that the top was built on. The memories ship a typical
+view only, which the constraints derate by 10% at every corner, so every
+partition figure at SS and FF rests on that view and is an estimate. The
+kit has one set of extraction rules, so the three SPEF files of a level
+hold one extraction. The memory macros (``fakeram_256x128``,
+``fakeregfile_128x64``, ``fakeregfile_64x64``) are empty cells in both GDS
+files, because the kit ships no layout for them, and their kit LEF stands
+for them.
+
+Each mode's constraints are written by OpenSTA's ``write_sdc`` after the
+project's SDC was read in that mode on the final database, with the three
+corners loaded and the clocks propagated. The file stands alone. It sources
+nothing, and each port delay refers to the clock pin of the register nearest
+the mean clock arrival at every corner (``-reference_pin``), so the port
+budgets count from the mean arrival as in section 5.
+
+The checks of ``make handoff`` are given in the next table. A check that
+cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Condition
+   * - SDC read-back
+     - Each mode's SDC holds only constraint commands, reads without a
+       message on the hand-off netlist, LEF, Liberty and SPEF, and gives the
+       writing session's clocks, worst and total slack at each corner, and
+       slack summed over every endpoint. Every driver with a load has
+       parasitics.
+   * - Views
+     - The LEF's outline and pins, the Liberty's pins and nominal corner,
+       and the netlist's ports and cells match the final database. Every
+       delay arc of the models falls from SS to TT to FF. The partition's
+       views equal those that the top was built on.
+   * - GDS
+     - One top cell with the LEF's outline. In the top, the partition cell
+       is placed eight times and holds the shapes and instances of the
+       partition's hand-off GDS.
+   * - Power intent (``make handoff-upf``)
+     - OpenROAD's ``read_upf`` takes ``prach_top.upf`` on the final top
+       without a message. Every supply port, net and pin that
+       ``prach_top_supply.upf`` names exists in the final top and is
+       connected as stated, every cell is on its domain's supplies, and the
+       partition's supply pins and ports are those of the block that the top
+       places. Every partition output drives exactly one clamp of the
+       strategy's cell, whose enable comes from ``clamp_enable`` through
+       buffers only.

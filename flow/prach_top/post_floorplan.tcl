@@ -13,6 +13,34 @@ proc to_dbu {microns} {
 }
 
 # ----------------------------------------------------------------------------
+# Isolation clamps
+# ----------------------------------------------------------------------------
+# Each partition output must reach its clamp gate on a net of its own. An
+# always-on repair buffer there would have a floating input while VDD_PRACH
+# is off, and a resized clamp is not the isolation cell the UPF names. The
+# final top of d612e7e had 108 such buffers on 83 outputs and 8 resized
+# clamps, so the nets and the gates are kept from repair.
+set kept_nets   0
+set kept_clamps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "prach_corr"} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+        incr kept_nets
+      }
+    }
+  } elseif {[string match {u_clamp*.u_gate} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_clamps
+  }
+}
+puts "post_floorplan: $kept_nets partition output nets and $kept_clamps clamp gates kept from repair"
+if {$kept_nets != $kept_clamps} {
+  error "post_floorplan.tcl: $kept_nets partition output nets against $kept_clamps clamp gates"
+}
+
+# ----------------------------------------------------------------------------
 # Pass-through stages
 # ----------------------------------------------------------------------------
 # The registers under u_passthrough are split by connection: stage 1 takes
