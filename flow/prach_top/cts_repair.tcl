@@ -29,6 +29,7 @@ stage_report 4_1_cts_built
 # ----------------------------------------------------------------------------
 repair_timing_helper
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
+source $::env(TOP_FLOW)/clamp_cells.tcl
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

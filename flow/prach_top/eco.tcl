@@ -61,6 +61,8 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 
+source $::env(TOP_FLOW)/clamp_cells.tcl
+
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -29,6 +29,9 @@ detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
+# Isolation cells
+source $::env(TOP_FLOW)/clamp_cells.tcl
+
 # Supplies of the new cells
 global_connect
 check_placement -verbose

@@ -9,6 +9,7 @@ global_connect
 # of the long spine nets; the clock tree stage repeats it on the built tree.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp
+source $::env(TOP_FLOW)/clamp_cells.tcl
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 global_connect
 estimate_parasitics -placement

@@ -17,28 +17,34 @@ proc to_dbu {microns} {
 # ----------------------------------------------------------------------------
 # Each partition output must reach its clamp gate on a net of its own. An
 # always-on repair buffer there would have a floating input while VDD_PRACH
-# is off, and a resized clamp is not the isolation cell the UPF names. The
-# final top of d612e7e had 108 such buffers on 83 outputs and 8 resized
-# clamps, so the nets and the gates are kept from repair.
-set kept_nets   0
-set kept_clamps 0
+# is off; the final top of d612e7e had 108 such buffers on 83 outputs, so
+# these nets are kept from repair. The gates themselves stay free, since a
+# dont-touch load stops the buffering of the shared clamp enable
+# (RSZ-3006); clamp_cells.tcl sets any resized gate back after each repair.
+set kept_nets 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "prach_corr"} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        [$iterm getNet] setDoNotTouch 1
-        incr kept_nets
+  if {[[$inst getMaster] getName] ne "prach_corr"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads [[$load getInst] getName]
       }
     }
-  } elseif {[string match {u_clamp*.u_gate} [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept_clamps
+    if {[llength $loads] != 1 || ![string match {u_clamp*.u_gate} [lindex $loads 0]]} {
+      error "post_floorplan.tcl: [$net getName] reaches [llength $loads] loads, not one clamp gate"
+    }
+    $net setDoNotTouch 1
+    incr kept_nets
   }
 }
-puts "post_floorplan: $kept_nets partition output nets and $kept_clamps clamp gates kept from repair"
-if {$kept_nets != $kept_clamps} {
-  error "post_floorplan.tcl: $kept_nets partition output nets against $kept_clamps clamp gates"
-}
+puts "post_floorplan: $kept_nets partition output nets kept from repair"
 
 # ----------------------------------------------------------------------------
 # Pass-through stages
