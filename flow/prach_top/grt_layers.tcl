@@ -8,12 +8,10 @@
 # FIFO, the port registers and the pins of the centre channel meet. With the
 # platform's 25% reserve on every layer the router overflowed 6,745 edges
 # there after two rounds, with 20% on M2 and 5% above 635. M2 keeps 15% for
-# the cells' pins and the layers above 2%. At 130 rows with the column copies
-# of the tone broadcast, a 5% reserve left one track of overflow in each of
-# 52 gcells of one column at x = 367 um across the spine after 30 rounds, as
-# GRT-0704 advised lowering it.
+# the cells' pins and the layers above 5%; at 112 spine rows even this has
+# not reached zero overflow.
 set_global_routing_layer_adjustment M2    0.15
-set_global_routing_layer_adjustment M3-M7 0.02
+set_global_routing_layer_adjustment M3-M7 0.05
 
 # The tree was built against M5's resistance (cts_prepare.tcl). Left free,
 # the router laid the clock nets mostly on M2 and M3, with 2.4 and 1.9 times
