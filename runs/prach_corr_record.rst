@@ -1,0 +1,78 @@
+prach_corr build from a clean checkout
+======================================
+
+1 Run
+-----
+
+A clean clone of 26416a6 ran ``make views-corr`` with ``NUM_CORES=8``, the
+count that ``make signoff`` uses, so that a later clean build repeats this
+layout. It is the first partition layout built from the RTL with the
+assertion sections kept out of synthesis (design review LR-06) and the
+twiddle tables of RR-01 and RR-02. The first detailed route was killed by
+the kernel for memory at 36 minutes, beside other jobs. It was run again
+from the global route database on the same eight threads and ended with no
+violation after seven iterations::
+
+    [INFO DRT-0199]   Number of violations = 11615.
+    [INFO DRT-0199]   Number of violations = 1311.
+    [INFO DRT-0199]   Number of violations = 804.
+    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Synthesis gave 42,152 instances (38,916 logic cells, 4,645 flops). Two
+syntheses of one commit gave byte-identical netlists, and an edit inside an
+assertion section left netlist and database byte-identical.
+
+2 Results
+---------
+
+The flow's figures at global route and after extraction are listed in the
+next table. Each corner's figures come from a session with that corner
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global route
+     - final (extracted)
+     - signed-off layout of fb13838
+   * - setup WNS at SS (ps)
+     - +5.3
+     - +8.9
+     - +15.6
+   * - hold WNS at FF (ps)
+     - +29.5 (SS session)
+     - +5.0
+     - +7.9
+   * - register insertion delay at SS, TT, FF (ps, mean)
+     - 
+     - 194.6, 143.9, 115.8
+     - 193.8, 143.3, 115.4
+   * - memory clock arrival at SS (ps)
+     - 
+     - 161.4 to 165.3
+     - 161 to 168
+   * - worst clock slew at SS, TT, FF (ps)
+     - 
+     - 49.3, 38.4, 34.1
+     - 51.9, 42.0, 38.3
+   * - cells, cell area (um2), SLVT share
+     - 
+     - 42,010, 5,578.0, 0.6%
+     - 42,139, 5,570.9, 0.6%
+   * - wire length (um)
+     - 243,228 (global)
+     - 
+     - 179,156 (routed)
+
+The views were written one corner a session from the extracted SPEF.
+``make signoff-corr`` on this layout was started with the bench of 1c301b1;
+its result is in the run table and the README.
+
+3 Not checked
+-------------
+
+The first detailed route died for memory, and its restart is a second run
+of the same stage, not a new build; a later clean build on eight threads has
+not been compared byte for byte with this one.

@@ -1,0 +1,81 @@
+prach_top with the three-stage tone broadcast
+=============================================
+
+1 Runs
+------
+
+Two trial builds of the top with the column copies of the tone broadcast
+(fbb5201 onward, design review LR-07) ran on the partition views of the
+fb13838 layout, on four cores, to judge the change at placement and global
+route before the top is built on the new partition views. Both were stopped
+at global route. The build of record on the views of
+``runs/prach_corr_record.rst`` was started from a clean clone of 56f8deb.
+
+Trial 1 (fbb5201 with f3afaa6 and 5b7b153) had steering regions for the four
+column copies and the two half copies. Its clock tree first read -291.5 ps
+at SS on ``s_axil_*ready``: the leaf-outlier step of ``clock_balance.tcl``
+had moved the axil_clk core-reset synchronizer onto a clk leaf buffer. Each
+sink now moves only to a leaf of its own clock (5b7b153), and the rebuilt
+tree read -2.5 ps with all 282 axil_clk registers on their own tree.
+
+Its global route needed 21 extra rounds. With the estimate of
+``grt_rc.tcl`` and 25 ps of setup margin, repair found 1,280 endpoints under
+the margin (WNS -420.1 ps at ``scan_out[0]``) and 799 hold endpoints, and
+the incremental route after repair stopped with GRT-0232. The worst path
+ends in the port net of ``scan_out[0]``: its BUFx16f stands in the spine at
+x = 461.6 um, 221 um of wire from the pin at the south edge, which global
+route put largely on M3. The estimate gave that net 84 fF and 1,654 ps of
+slew. The routed top of d612e7e had the same buffer and pin 221 um apart and
+no slew miss there after extraction.
+
+Trial 2 (the same code without the steering regions) placed with a wire
+length of 546,890 um against 630,084 um with them, and -1.5 ps of placed
+setup slack. Its global route still overflowed by one track in each of 52
+gcells of one column at x = 367.1 to 368.2 um, across the spine's height,
+after 30 rounds. A layer reserve of 2% in place of 5% above M2 gave the same
+52 gcells and the same 56 tracks, so the reserve was set back and global
+route now allows that congestion, leaving it to the detailed router
+(56f8deb). The trial was stopped in its second global route for the cores.
+
+2 Figures
+---------
+
+The figures of the routed top of d612e7e and of the two trials are listed
+in the next table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d612e7e
+     - trial 1
+     - trial 2
+   * - placed wire length, legalized (um)
+     - 518,788
+     - 630,084
+     - 546,890
+   * - placed setup WNS at SS (ps)
+     - -4.5
+     - -2.6
+     - -1.5
+   * - clock tree setup WNS at SS (ps)
+     - +6.9
+     - -2.5
+     - -5.7
+   * - global route extra rounds, overflow
+     - 9, 0
+     - 21, 0, then GRT-0232 after repair
+     - 30, 56 tracks in 52 gcells
+   * - global route wire length (um)
+     - 634,803
+     - 789,706
+     - 
+
+3 Not checked
+-------------
+
+Neither trial reached detailed route, so the effect of the third stage on
+flat timing is not measured. The estimate's reading of ``scan_out[0]`` was
+not compared with an extraction of the same route. The cause of the short
+column at x = 367 um (pins, grid vias or the port registers packed by the
+south port region, whose east edge lies at 369.1 um) was not traced.
