@@ -35,13 +35,20 @@ $(MACRO_LIBS) &: scripts/macro_power_lib.py
 # ----------------------------------------------------------------------------
 # Sign-off front end
 # ----------------------------------------------------------------------------
+# Each run takes BENCH_CORES jobs.
+BENCH_CORES ?= $(NUM_CORES)
+
 bench-top: macro-libs
-	signoff run signoff/prach_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/bench_top
+	signoff run signoff/prach_top.toml --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(BUILD)/signoff/bench_top
 
 bench-corr: macro-libs
-	signoff run signoff/prach_corr.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/bench_corr
+	signoff run signoff/prach_corr.toml --only lock,design,bench,coverage,mutants -j $(BENCH_CORES) --out $(BUILD)/signoff/bench_corr
 
-early-corr: place-corr macro-libs
+# CORR_PLACE_FROM names the target that brings the placed partition; an
+# empty value takes the one in place.
+CORR_PLACE_FROM ?= place-corr
+
+early-corr: $(CORR_PLACE_FROM) macro-libs
 	signoff run signoff/prach_corr.toml --early $(BUILD)/prach_corr/3_place.odb --out $(BUILD)/signoff/early_corr
 
 # The top's early check reads the partition's placement abstract, since CI
@@ -53,7 +60,7 @@ early-top: synth-top macro-libs
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-floorplan-check-corr: place-corr
+floorplan-check-corr: $(CORR_PLACE_FROM)
 	LEVEL=prach_corr ODB=$(BUILD)/prach_corr/3_place.odb CONFIG=flow/prach_corr/config.mk \
 	    openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
@@ -66,7 +73,7 @@ floorplan-check-corr: place-corr
 SIGNOFF_STEPS = signoff-corr signoff-top scan-final-corr scan-final-top check-upf xcheck \
                 flat-timing power-cycle-sim bist-final-sim layout-figures ir-maps
 
-.PHONY: signoff signoff-corr signoff-top scan-final-corr scan-final-top $(SIGNOFF_STEPS:%=step-%)
+.PHONY: signoff signoff-corr signoff-top scan-final-corr scan-final-top
 
 signoff:
 	mkdir -p $(BUILD)/signoff
@@ -74,12 +81,6 @@ signoff:
 	-$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS:%=step-%)
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
-
-$(SIGNOFF_STEPS:%=step-%): step-%:
-	@mkdir -p $(BUILD)/signoff; start=$$(date +%s); \
-	if $(MAKE) --no-print-directory $* > $(BUILD)/signoff/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
-	printf '%-18s %s  %5d s\n' $* $$result $$(( $$(date +%s) - start )) >> $(BUILD)/signoff/summary.txt; \
-	test $$result = PASS
 
 # The partition's run is repeated only when its layout or a source that the
 # run reads is newer than its report, since it takes about 25 minutes.
@@ -111,7 +112,43 @@ scan-final-top: eco-top
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench-top bench-corr early-corr floorplan-check-corr early-top check-upf xcheck
+# The steps run side by side, each into its own log in $(BUILD)/ci; the logs
+# are printed in this order at the end, then summary.txt. The partition is
+# placed once for the three checks that read it. The flow and the checks
+# keep their cores (CORR_CPUS, TOP_CPUS, CHECK_CPUS) and the two sign-off
+# runs take CI_BENCH_CORES jobs each. The power-intent check maps the top
+# RTL, as in a fresh clone, since the top's synthesis runs beside it.
+CI_STEPS       = bench-top bench-corr place-corr early-corr floorplan-check-corr early-top check-upf xcheck
+CI_BENCH_CORES ?= 7
+
+ci:
+	mkdir -p $(BUILD)/ci
+	rm -f $(BUILD)/ci/summary.txt
+	$(MAKE) --no-print-directory macro-libs
+	-$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(CI_STEPS:%=step-%) STEP_DIR=$(BUILD)/ci \
+	    CORR_PLACE_FROM= BENCH_CORES=$(CI_BENCH_CORES) UPF_TOP_ODB=
+	@for step in $(CI_STEPS); do echo "---- $$step"; cat $(BUILD)/ci/$$step.log 2> /dev/null || echo "not run"; done
+	@cat $(BUILD)/ci/summary.txt
+	@test $$(grep -c PASS $(BUILD)/ci/summary.txt) -eq $(words $(CI_STEPS))
+
+step-early-corr step-floorplan-check-corr step-early-top: | step-place-corr
+
+# ----------------------------------------------------------------------------
+# Logged steps
+# ----------------------------------------------------------------------------
+# Each step's output goes to STEP_DIR/STEP.log and its result and time to
+# STEP_DIR/summary.txt. The step's own make runs one job at a time, so that
+# the ORFS flow inside it stays serial when steps run side by side.
+STEP_DIR ?= $(BUILD)/signoff
+STEPS     = $(sort $(SIGNOFF_STEPS) $(CI_STEPS))
+
+.PHONY: $(STEPS:%=step-%)
+
+$(STEPS:%=step-%): step-%:
+	@mkdir -p $(STEP_DIR); start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $* > $(STEP_DIR)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	printf '%-18s %s  %5d s\n' $* $$result $$(( $$(date +%s) - start )) >> $(STEP_DIR)/summary.txt; \
+	test $$result = PASS
 
 # ----------------------------------------------------------------------------
 # Flow rules by level

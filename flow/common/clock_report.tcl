@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 # Run through ORFS's `make run` once for each corner (WC, TC or BC in
 # CLOCK_CORNER), so that no other corner's latency mixes into the figures.
-# CLOCK_BLOCK_LIBS names the hardened blocks' Liberty of that corner. With
-# CLOCK_SPEF the extracted parasitics are read, otherwise they are estimated
-# from placement with the clock wires on M5.
+# CLOCK_BLOCK_LIBS names the Liberty of that corner's memories or hardened
+# blocks. With CLOCK_SPEF the extracted parasitics are read, otherwise they
+# are estimated from placement with the clock wires on M5.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(COMMON_FLOW)/stage_report.tcl

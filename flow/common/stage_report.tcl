@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # stage_report.tcl  slack, clock balance, slew and cells of a stage
 # ----------------------------------------------------------------------------
-# Sourced by the back-end hooks and by clock_report.tcl. ::stage_report STEM
-# writes REPORTS_DIR/STEM_summary.txt and STEM_paths.rpt.
+# Sourced by the back-end hooks of both levels and by clock_report.tcl.
+# ::stage_report STEM writes REPORTS_DIR/STEM_summary.txt and STEM_paths.rpt,
+# laid out for the level that STAGE_LEVEL names (partition or top).
 
 # Clock arrival procedures
 # The SDC sources them; a stage that reads the SDC that ORFS wrote lacks them.
@@ -177,29 +178,70 @@ proc ::stage_clock_slew {pins} {
 }
 
 # ----------------------------------------------------------------------------
-# Summary
+# Clock arrival
 # ----------------------------------------------------------------------------
-# STAGE_HELD_PORTS names the ports that are constant in every sign-off mode.
-proc ::stage_report {stem} {
-    set out   [open $::env(REPORTS_DIR)/${stem}_summary.txt w]
-    set block [ord::get_db_block]
-    set held  [expr {[info exists ::env(STAGE_HELD_PORTS)] ? $::env(STAGE_HELD_PORTS) : {scan_en test_mode}}]
-
-    # Slack by corner
-    puts $out [format "%-24s %10s %12s %10s %12s" corner setup_ps setup_tns_ps hold_ps hold_tns_ps]
-    foreach scene [sta::scenes] {
-        set object [sta::find_scene $scene]
-        puts $out [format "%-24s %10s %12s %10s %12s" $scene \
-            [stage_ps [sta::worst_slack_scene $scene max]] \
-            [stage_ps [sta::total_negative_slack_scene_cmd $object max]] \
-            [stage_ps [sta::worst_slack_scene $scene min]] \
-            [stage_ps [sta::total_negative_slack_scene_cmd $object min]]]
+# Partition: latency of clk at the registers, and the arrival range at the
+# memories' clock pins, one line a corner.
+proc ::stage_latency {out block registers means} {
+    set low {}
+    set high {}
+    dict for {pin corners} $registers {
+        dict for {corner time} $corners {
+            if {![dict exists $low $corner] || $time < [dict get $low $corner]} {
+                dict set low $corner $time
+            }
+            if {![dict exists $high $corner] || $time > [dict get $high $corner]} {
+                dict set high $corner $time
+            }
+        }
     }
+    puts $out ""
+    puts $out [format "%-24s %10s %10s %10s %10s %10s" corner latency_min latency_mean latency_max macro_min macro_max]
+    set macro_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal] && [sta::is_clock $pin]} {
+                lappend macro_pins $pin
+            }
+        }
+    }
+    dict for {corner mean} $means {
+        set macro_low  ""
+        set macro_high ""
+        foreach pin $macro_pins {
+            set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $found clk $corner]} {
+                continue
+            }
+            set time [dict get $found clk $corner]
+            if {$macro_low eq "" || $time < $macro_low} {
+                set macro_low $time
+            }
+            if {$macro_high eq "" || $time > $macro_high} {
+                set macro_high $time
+            }
+        }
+        puts $out [format "%-24s %10s %10s %10s %10s %10s" $corner \
+            [stage_ps [dict get $low $corner]] [stage_ps $mean] [stage_ps [dict get $high $corner]] \
+            [expr {$macro_low eq "" ? "-" : [stage_ps $macro_low]}] \
+            [expr {$macro_high eq "" ? "-" : [stage_ps $macro_high]}]]
+    }
+}
 
-    # Register arrival of every clock, and the window allowed around the mean
-    lassign [::clock_arrival::measure clk] name registers means
+# Top: arrival of every clock at its registers, the port and boundary
+# registers against the window around the clk mean, and each hardened
+# block's clock pin with its insertion delay. STAGE_HELD_PORTS names the
+# ports that are constant in every sign-off mode.
+proc ::stage_balance {out block registers means} {
+    set held   [expr {[info exists ::env(STAGE_HELD_PORTS)] ? $::env(STAGE_HELD_PORTS) : {scan_en test_mode}}]
     set period [sta::time_sta_ui [[sta::find_clock clk] period]]
     set window [expr {max(0.05 * $period, 30.0) * 1e-12}]
+
+    # Register arrival of every clock
     puts $out ""
     puts $out [format "%-24s %-10s %8s %10s %10s %10s %10s" corner clock registers min_ps mean_ps max_ps spread_ps]
     set clock_means [dict create]
@@ -275,18 +317,64 @@ proc ::stage_report {stem} {
             }
         }
     }
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+# The partition's summary keeps its own layout: narrower total columns in
+# the slack table, latency and memory pins in place of the balance tables,
+# and one slew line over the whole tree.
+proc ::stage_report {stem} {
+    set level [expr {[info exists ::env(STAGE_LEVEL)] ? $::env(STAGE_LEVEL) : ""}]
+    if {$level ni {partition top}} {
+        error "stage_report: STAGE_LEVEL is partition or top, not '$level'"
+    }
+    set out   [open $::env(REPORTS_DIR)/${stem}_summary.txt w]
+    set block [ord::get_db_block]
+
+    # Slack by corner
+    if {$level eq "partition"} {
+        set slack_format "%-24s %10s %10s %10s %10s"
+        set setup_total  tns_ps
+    } else {
+        set slack_format "%-24s %10s %12s %10s %12s"
+        set setup_total  setup_tns_ps
+    }
+    puts $out [format $slack_format corner setup_ps $setup_total hold_ps hold_tns_ps]
+    foreach scene [sta::scenes] {
+        set object [sta::find_scene $scene]
+        puts $out [format $slack_format $scene \
+            [stage_ps [sta::worst_slack_scene $scene max]] \
+            [stage_ps [sta::total_negative_slack_scene_cmd $object max]] \
+            [stage_ps [sta::worst_slack_scene $scene min]] \
+            [stage_ps [sta::total_negative_slack_scene_cmd $object min]]]
+    }
+
+    # Clock arrival
+    lassign [::clock_arrival::measure clk] name registers means
+    if {$level eq "partition"} {
+        stage_latency $out $block $registers $means
+    } else {
+        stage_balance $out $block $registers $means
+    }
 
     # Clock slew, over the whole tree and at the registers' clock pins,
     # which sign-off limits
     set clock_pins [stage_clock_pins]
-    set register_pins [sta::all_registers -clock_pins]
     puts $out ""
     lassign [stage_clock_slew $clock_pins] worst where
-    puts $out [format "clock_slew_ps %s  worst of %s at %s, %d clock tree pins" \
-        [stage_ps $worst] [join [sta::scenes] " "] $where [llength $clock_pins]]
-    lassign [stage_clock_slew $register_pins] worst where
-    puts $out [format "register_clock_slew_ps %s  worst of %s at %s, %d register clock pins" \
-        [stage_ps $worst] [join [sta::scenes] " "] $where [llength $register_pins]]
+    if {$level eq "partition"} {
+        puts $out [format "clock_slew_ps %s  worst of %s at %s, %d clock pins" \
+            [stage_ps $worst] [join [sta::scenes] " "] $where [llength $clock_pins]]
+    } else {
+        set register_pins [sta::all_registers -clock_pins]
+        puts $out [format "clock_slew_ps %s  worst of %s at %s, %d clock tree pins" \
+            [stage_ps $worst] [join [sta::scenes] " "] $where [llength $clock_pins]]
+        lassign [stage_clock_slew $register_pins] worst where
+        puts $out [format "register_clock_slew_ps %s  worst of %s at %s, %d register clock pins" \
+            [stage_ps $worst] [join [sta::scenes] " "] $where [llength $register_pins]]
+    }
 
     # Cells
     set cells 0

@@ -10,6 +10,16 @@ export COMMON_FLOW
 export CORR_SDC             = $(PROJECT_ROOT)/constraints/prach_corr.sdc
 
 # ----------------------------------------------------------------------------
+# Stage reports
+# ----------------------------------------------------------------------------
+# flow/common/stage_report.tcl lays the summaries out for the partition.
+# clock_report.tcl reads the memories' typical Liberty at every corner and
+# the SDC as STAGE_SDC, since SDC_FILE is unset from the clock tree on.
+export STAGE_LEVEL          = partition
+export STAGE_SDC            = $(CORR_SDC)
+export CLOCK_BLOCK_LIBS     = $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
 # Setup is repaired at SS and hold at FF in one session. The memories ship a
@@ -58,13 +68,14 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
-export POST_FINAL_REPORT_TCL = $(CORR_FLOW)/final_spef.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_spef.tcl
 
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
 # ORFS reruns a stage when the database before it changes; an edited hook
 # script reruns its stage too.
-$(RESULTS_DIR)/4_1_cts.odb: $(CORR_FLOW)/cts_prepare.tcl $(CORR_FLOW)/cts_repair.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(CORR_FLOW)/route_report.tcl
-$(LOG_DIR)/6_report.log: $(CORR_FLOW)/final_spef.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(CORR_FLOW)/cts_prepare.tcl $(CORR_FLOW)/cts_repair.tcl \
+                            $(COMMON_FLOW)/supply_connect.tcl $(COMMON_FLOW)/stage_report.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(CORR_FLOW)/route_report.tcl $(COMMON_FLOW)/stage_report.tcl
+$(LOG_DIR)/6_report.log:    $(COMMON_FLOW)/final_spef.tcl $(COMMON_FLOW)/stage_report.tcl

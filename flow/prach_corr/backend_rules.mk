@@ -29,12 +29,12 @@ clock-corr: $(CLOCK_REPORTS)
 	cat $^
 
 $(CORR_BUILD)/reports/4_cts_%_summary.txt: $(CORR_BUILD)/4_cts.odb
-	$(CORR_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/cts_clock.tcl) \
+	$(CORR_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
 	    RUN_LOG_NAME_STEM=4_cts_clock_$* CLOCK_CORNER=$* CLOCK_STEM=4_cts \
 	    CLOCK_ODB=$(CORR_BUILD)/4_cts.odb CLOCK_SPEF=
 
 $(CORR_BUILD)/reports/6_final_%_summary.txt: $(CORR_BUILD)/6_final.odb $(CORR_BUILD)/6_final.spef
-	$(CORR_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/cts_clock.tcl) \
+	$(CORR_ORFS) run RUN_SCRIPT=$(abspath flow/common/clock_report.tcl) \
 	    RUN_LOG_NAME_STEM=6_final_clock_$* CLOCK_CORNER=$* CLOCK_STEM=6_final \
 	    CLOCK_ODB=$(CORR_BUILD)/6_final.odb CLOCK_SPEF=$(CORR_BUILD)/6_final.spef
 
@@ -98,6 +98,8 @@ $(CORR_VIEWS)/prach_corr.v: $(CORR_BUILD)/6_final.v
 CORR_ROUTE_IMAGE ?= $(CORR_BUILD)/reports/6_final_route.png
 
 image-route-corr:
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CORR_BUILD)/6_final.odb IMAGE_OUT=$(CORR_BUILD)/reports/6_final_route_full.png \
-	    IMAGE_WIDTH=700 taskset -c $(CORR_CPUS) openroad -no_splash -gui flow/prach_corr/route_image.tcl
+	mkdir -p $(CORR_BUILD)/reports
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CORR_BUILD)/6_final.odb IMAGE_STAGE=route IMAGE_WIDTH=700 \
+	    IMAGE_OUT=$(CORR_BUILD)/reports/6_final_route_full \
+	    taskset -c $(CORR_CPUS) openroad -no_splash -gui flow/common/image.tcl
 	convert $(CORR_BUILD)/reports/6_final_route_full.png -colors 64 PNG8:$(CORR_ROUTE_IMAGE)

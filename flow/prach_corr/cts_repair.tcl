@@ -4,7 +4,7 @@
 # POST_CTS_TCL, with SKIP_CTS_REPAIR_TIMING = 1. Sourced inside a procedure,
 # so shared names carry '::'.
 
-source $::env(CORR_FLOW)/final_timing.tcl
+source $::env(COMMON_FLOW)/stage_report.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -161,7 +161,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(CORR_SDC)
 estimate_parasitics -placement
-corr_stage_report 4_1_cts_before_repair
+stage_report 4_1_cts_before_repair
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair
@@ -171,4 +171,4 @@ detailed_placement
 check_placement -verbose
 source $::env(COMMON_FLOW)/supply_connect.tcl
 estimate_parasitics -placement
-corr_stage_report 4_cts
+stage_report 4_cts

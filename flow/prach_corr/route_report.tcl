@@ -3,6 +3,6 @@
 # ----------------------------------------------------------------------------
 # POST_GLOBAL_ROUTE_TCL. Parasitics are the global route's estimate.
 
-source $::env(CORR_FLOW)/final_timing.tcl
+source $::env(COMMON_FLOW)/stage_report.tcl
 estimate_parasitics -global_routing
-corr_stage_report 5_1_grt
+stage_report 5_1_grt

@@ -82,7 +82,12 @@ clean-corr:
 # ----------------------------------------------------------------------------
 CORR_IMAGE_SOURCE ?= 3_place
 
+# Cells with their straps, and the RUDY congestion map. Display controls act
+# only in a GUI session, and ORFS's `make run` has none (both pictures came
+# out as the same default view), so this runs under `openroad -gui` with
+# QT_QPA_PLATFORM=offscreen, as the routed pictures do.
 image-corr:
-	$(CORR_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/image.tcl) \
-	    RUN_LOG_NAME_STEM=image IMAGE_ODB=$(CORR_BUILD)/$(CORR_IMAGE_SOURCE).odb \
-	    IMAGE_OUT=$(CORR_BUILD)/reports/$(CORR_IMAGE_SOURCE)
+	mkdir -p $(CORR_BUILD)/reports
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CORR_BUILD)/$(CORR_IMAGE_SOURCE).odb IMAGE_STAGE=place IMAGE_WIDTH=1200 \
+	    IMAGE_OUT=$(CORR_BUILD)/reports/$(CORR_IMAGE_SOURCE) \
+	    taskset -c $(CORR_CPUS) openroad -no_splash -gui flow/common/image.tcl

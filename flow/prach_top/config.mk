@@ -35,6 +35,8 @@ TOP_SDC ?= $(PROJECT_ROOT)/constraints/prach_top.sdc
 export SDC_FILE             = $(TOP_SDC)
 # SDC_FILE is unset from the clock tree on; the back-end hooks read this.
 export STAGE_SDC            = $(TOP_SDC)
+# flow/common/stage_report.tcl lays the summaries out for the top.
+export STAGE_LEVEL          = top
 
 export CORNER                 = WC
 export ABC_CLOCK_PERIOD_IN_PS = 941
@@ -145,7 +147,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Final report
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_prepare.tcl
-export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_spef.tcl
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_spef.tcl
 
 # The partition's own GDS is merged in. It holds the register files, whose
 # kit GDS is empty.
@@ -163,6 +165,7 @@ $(RESULTS_DIR)/3_3_place_gp.odb:      $(TOP_FLOW)/post_global_place.tcl $(COMMON
 $(RESULTS_DIR)/3_5_place_dp.odb:      $(TOP_FLOW)/post_detail_place.tcl $(TOP_FLOW)/clamp_cells.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_balance.tcl \
                             $(COMMON_FLOW)/macro_clock_pins.tcl $(COMMON_FLOW)/port_buffers.tcl $(TOP_FLOW)/port_drivers.tcl \
-                            $(COMMON_FLOW)/stage_report.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(TOP_FLOW)/grt_layers.tcl $(TOP_FLOW)/grt_rc.tcl $(TOP_FLOW)/grt_repair.tcl
-$(LOG_DIR)/6_report.log:    $(TOP_FLOW)/final_prepare.tcl $(TOP_FLOW)/final_spef.tcl
+                            $(TOP_FLOW)/clamp_cells.tcl $(COMMON_FLOW)/stage_report.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(TOP_FLOW)/grt_layers.tcl $(TOP_FLOW)/grt_rc.tcl $(TOP_FLOW)/grt_repair.tcl \
+                            $(TOP_FLOW)/clamp_cells.tcl $(COMMON_FLOW)/stage_report.tcl
+$(LOG_DIR)/6_report.log:    $(TOP_FLOW)/final_prepare.tcl $(COMMON_FLOW)/final_spef.tcl $(COMMON_FLOW)/stage_report.tcl

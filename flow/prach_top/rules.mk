@@ -187,9 +187,10 @@ TOP_IMAGE_STAGE ?= floorplan
 TOP_IMAGE_ODB    = $(TOP_BUILD)/$(if $(filter route,$(TOP_IMAGE_STAGE)),6_final,2_floorplan).odb
 
 image-top:
+	mkdir -p $(TOP_BUILD)/reports
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_IMAGE_ODB) IMAGE_STAGE=$(TOP_IMAGE_STAGE) IMAGE_WIDTH=1400 \
-	    IMAGE_OUT=$(TOP_BUILD)/reports/$(TOP_IMAGE_STAGE)_full.png \
-	    taskset -c $(TOP_CPUS) openroad -no_splash -gui flow/prach_top/image.tcl
+	    IMAGE_OUT=$(TOP_BUILD)/reports/$(TOP_IMAGE_STAGE)_full \
+	    taskset -c $(TOP_CPUS) openroad -no_splash -gui flow/common/image.tcl
 	convert $(TOP_BUILD)/reports/$(TOP_IMAGE_STAGE)_full.png -colors 64 PNG8:$(TOP_BUILD)/reports/$(TOP_IMAGE_STAGE).png
 
 clean-top:
