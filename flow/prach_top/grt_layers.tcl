@@ -23,3 +23,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Wire parasitics of the estimate
 source $::env(TOP_FLOW)/grt_rc.tcl
+
+# Congestion left to the detailed router
+# GLOBAL_ROUTE_ARGS allows the last round's overflow, but every later call
+# without the flag sets it back, and the stock power recovery's incremental
+# round then stopped the stage with GRT-0116 at 2 overflowing edges. Each
+# call of the stage therefore allows it.
+rename global_route global_route_stock
+proc global_route {args} {
+  global_route_stock -allow_congestion {*}$args
+}

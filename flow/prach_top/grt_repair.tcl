@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Setup and hold
@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Isolation cells
