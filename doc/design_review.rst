@@ -237,7 +237,7 @@ table.
 3 Findings from the layout runs
 ===============================
 
-The layout and netlist runs gave eight findings that changed the plan or
+The layout and netlist runs gave nine findings that changed the plan or
 remain open. They are listed in the next table. A finding that misses timing
 or function is high, a fault of the flow, a check or its accounting is
 medium, and one of the documents alone is low.
@@ -376,6 +376,19 @@ medium, and one of the documents alone is low.
      - ``signoff run --only power,ir`` at both levels with the partition's
        power given to the top, outside the committed configuration; the
        full runs of the build of record are open
+   * - LR-09
+     - medium
+     - The top's GDS broke M4.W.3 at 14,952 places, which the partition's
+       own run did not. Every marker is a lone 0.216 x 0.096 um M4 landing
+       pad of the partition's M4-to-M5 via arrays on a memory supply pin,
+       inside a memory footprint. The kit memories have no GDS. The
+       partition's run fills them with their LEF pins, where the pads merge
+       into the supply strips, and the top's run reads them empty.
+     - Open. Writing the memories' LEF pins into the top's stream cleared
+       M4.W.3, but sign-off then found the partition cell not drawn as in
+       its library, and M4.S.2 at 634 places where the kit LEF puts signal
+       pins 24 nm from the supply strips against 40 nm.
+     - drc-only sign-off runs of the top, ``signoff/pending``
 
 
 4 RTL review
