@@ -34,6 +34,6 @@ flat timing (routed top),939d4c9,-52.2,-1166.9,-10.3,,,,7 of 8 runs fail; partit
 prach_corr 6_final (clean checkout; assertions out of synthesis; addressed twiddles),26416a6,8.9,0.0,5.0,0,0,5578.0,42010 cells; insertion 194.6/143.9/115.8 ps SS/TT/FF; detailed route restarted once after a kill for memory
 prach_corr sign-off (layout of 26416a6; bench of 1c301b1),1c301b1,8.9,0.0,6.0,,0,5596.9,27 passed; record failed on power_mw 39.242 against 74.377 recorded (memories counted once); mutants 90.0/85.0
 prach_top 3_place (trial; column copies with steering regions),fbb5201,-2.6,-5.9,,,,,old partition views; legalized HPWL 630084 um; grt 21 extra rounds then GRT-0232 after repair; scan_out[0] -420 ps estimated
-prach_top 3_place (trial; column copies without regions),f3afaa6,-1.5,-1.5,,56,,,old partition views; HPWL 546890 um; grt 56 tracks over in 52 gcells at x 367 um with 5% or 2% reserve
+prach_top 3_place (trial; column copies without regions as 68bfe9c),5b7b153,-1.5,-1.5,,56,,,old partition views; HPWL 546890 um; grt 56 tracks over in 52 gcells at x 367 um with 5% or 2% reserve
 prach_top 4_cts (build of record on the 26416a6 views),56f8deb,-6.5,-9.9,26.5,,,,placed -1.8 ps; HPWL 539142 um; 368 partition outputs dont-touch; clamps set back 4 and 3
 prach_top 5_1_grt (build of record),56f8deb,,,,2,,,overflow M2 1 M4 1 after 30 rounds; wirelength 674233 um; stopped by the stock incremental round (GRT-0116); rerun with 86d2566
