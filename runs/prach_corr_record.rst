@@ -67,10 +67,58 @@ alone.
      - 179,156 (routed)
 
 The views were written one corner a session from the extracted SPEF.
-``make signoff-corr`` on this layout was started with the bench of 1c301b1;
-its result is in the run table and the README.
 
-3 Not checked
+3 Sign-off
+----------
+
+``make signoff-corr`` ran on this layout in the clone brought to 1434e6f
+(the bench of 1c301b1). It passed 27 checks and failed only ``record``::
+
+    fail power_mw: 39.242, recorded as 74.377 (within 1.49)
+
+The recorded figure was the partition's power with each memory counted
+twice, once by the kit's Liberty and once by ``power.macro_mw`` (design
+review LR-08). ``signoff run signoff/prach_corr.toml --record`` on the same
+layout in the clone at 56f8deb then ended in SIGNOFF PASS, 27 checks passed,
+and wrote the new figures into ``runs/signoff.csv``. Its figures are listed
+in the next table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this build
+     - layout of fb13838
+   * - setup slack at SS, hold slack at FF (ps)
+     - +8.9, +6.0
+     - +15.6, +7.9
+   * - clock arrival at SS, TT, FF (ps)
+     - 194.6, 143.9, 115.8
+     - 193.8, 143.3, 115.4
+   * - clock skew, port skew (ps)
+     - 20.4, 10.1
+     - 
+   * - power at TT, memories (mW)
+     - 39.24, 16.07
+     - 74.38, 51.29
+   * - static IR (worst net)
+     - 0.251%, 1.756 mV
+     - 0.216%, 1.51 mV
+   * - coverage, lines and branches
+     - 99.69%, 99.52%
+     - 99.84%, 99.76%
+   * - mutants, all and control
+     - 90.0%, 85.0%
+     - 86.7%, 85.0%
+   * - synthesized and placed cells
+     - 42,145, 42,441
+     - 41,919, 42,139
+
+The lock check was not applicable in the clone, which has no locked copy
+beside it; the limits files are the locked ones (``signoff run --only lock``
+passes in the project).
+
+4 Not checked
 -------------
 
 The first detailed route died for memory, and its restart is a second run
