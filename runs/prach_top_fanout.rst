@@ -37,6 +37,18 @@ after 30 rounds. A layer reserve of 2% in place of 5% above M2 gave the same
 route now allows that congestion, leaving it to the detailed router
 (56f8deb). The trial was stopped in its second global route for the cores.
 
+The build of record (clean clone of 56f8deb, partition views of 26416a6)
+placed at -1.8 ps with 539,142 um of wire and gave its clock tree -6.5 ps at
+SS, with 4 and 3 clamp gates set back to AND2x2_ASAP7_75t_R after the
+placement and tree repairs. Global route ended after 30 rounds with 2
+overflowing edges (M2 1, M4 1) and 674,233 um, and stopped in ORFS's power
+recovery round (GRT-0116), whose call without the flag set the allowance
+back. With every call of the stage allowing congestion (86d2566) the rerun
+passed that round. Repair then inserted 697 buffers for 461 slew misses and
+169 buffers for setup, left 1,045 endpoints under the 25 ps margin with
+``scan_out[1]`` worst at -336.3 ps, and found 607 hold endpoints; it had not
+ended when this record was written.
+
 2 Figures
 ---------
 
