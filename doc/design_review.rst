@@ -349,7 +349,8 @@ medium, and one of the documents alone is low.
        schedule constants are unchanged. The global placer puts each column
        copy beside its loads. Steering regions for the copies raised the
        placed wire length from 546,890 to 630,084 um, and global route then
-       overflowed after repair, so the copies have none.
+       overflowed after repair, so the copies have none (trials 1 and 2 of
+       run record *prach_top with the three-stage tone broadcast*).
      - open. ``make flat-timing`` on the top rebuilt at fbb5201, not yet
        run. The miss stands in run record *Flat timing of the routed top*
        and in ``signoff/pending``.
@@ -464,7 +465,12 @@ three stages consistent with throughput, the alignment of tones and
 occasions across the eight partitions, buffer reuse, configuration timing,
 the pass-through and lag-sum latencies, the power intent and scan domains,
 the budget arithmetic and the floorplan dimensions. It gave 14 findings,
-listed in the next table with their state. None is closed by a run yet.
+listed in the next table with their state. Findings 5 to 8 and 10 to 14 are
+closed by derivation from the RTL, by traced bench runs and by checks on the
+synthesized top. Findings 1 to 4 and 9 wait for a routed top. The traced
+runs below were read through a bench probe that printed the stage signals
+and asserted nothing; it is not in the repository, so no bench check guards
+the cycle figures of section 5.2.
 
 .. list-table::
    :header-rows: 1
@@ -505,23 +511,55 @@ listed in the next table with their state. None is closed by a run yet.
      - The latency table gives A + 4 for a beat and A + 5 for the first
        beat of a stream's occasion at a port that does not stall, which
        would put two beats in one cycle.
-     - Open.
+     - Closed, the finding wrong in part. The beat behind a first beat
+       waits one cycle in the skid register and ``s_tone_tready`` falls for
+       a cycle, so no two beats meet at the pins, but a first beat always
+       stalls the hold register, so the table's condition could not hold.
+       Section 5.2 now derives every beat's latency from the hold register
+       (3 cycles) with four cases. In the traced ``workload``,
+       ``last_stream``, ``interleave`` and ``backpressure`` runs no cycle
+       held two beats at the pins, every beat came 3 cycles after the hold
+       register, and 8,828 of 8,960 workload beats took A + 4.
    * - 6
      - medium
      - The top-side figures that depend on the partition's lag behind the
        top (4 cycles) are not derived again.
-     - Open.
+     - Closed. Section 5.2 derives the lag (three stages and the
+       partition's port register) and the figures that depend on it: the
+       top frees a buffer 29 cycles after the partitions, a back-to-back
+       ``occ_start`` is taken in the partition's last cycle, the last lag
+       leaves 292 cycles into the next occasion, the thresholds are written
+       by I + 129 against the first lag at I + 3,368, the summary follows
+       the last lag by 8 cycles, and a freed buffer is written no earlier
+       than 37 cycles after the partitions free it. The traced
+       ``workload`` and ``last_stream`` runs gave each figure (the first
+       writes into freed buffers came 397 and 399 cycles after).
    * - 7
      - medium
      - The reset of each broadcast stage and its effect on the minimum
        reset lengths are not stated.
-     - Open. The bench's ``reset_min``, ``reset_core`` and ``power`` runs
-       pass on the changed RTL at both levels.
+     - Closed. Section 5.2 states that the synchronized core reset clears
+       every valid and start of the three stages at its first edge, that
+       isolation clears the valids, and that the copies have no reset, so
+       the minimum reset lengths are unchanged. In the traced
+       ``reset_core``, ``reset_min`` (seed 7) and ``power`` runs every
+       stage valid read 0 in each of the 434 cycles that followed an edge
+       with the synchronized core reset asserted, and the three runs
+       pass.
    * - 8
      - medium
      - No check guards the half and column copies against another merge
        in synthesis.
-     - Open.
+     - Closed by ``make broadcast-copies-top`` (``flow/checks.mk``,
+       ``scripts/broadcast_copies_check.py``): 766 copy flops expected from
+       the RTL's arrays, 766 found in the synthesized top of c398db7. It
+       failed with ``column_data[1][5]`` merged into ``column_data[0][5]``
+       (765 found), with the half copies merged (691) and on the synthesis
+       before the change (74). It is not yet a CI or ``make signoff``
+       step. The check does not see the reverse merge: synthesis still
+       merges the noise estimator's buffer tag and the low bit of each tone
+       component into the copies of the west half and of column 0, which
+       then also drive logic at the spine centre.
    * - 9
      - medium
      - The power-cycle, BIST and flat-timing results of section 9 are for
@@ -530,25 +568,45 @@ listed in the next table with their state. None is closed by a run yet.
    * - 10
      - low
      - The planned top size does not count the added copies.
-     - Open.
+     - Closed. Section 2.1 counts 616 column copy flops and the second half
+       copy's 75, less 5 noise estimator registers that synthesis merges
+       into column 0's copy: 686 flops. ``make synth-top`` at c398db7 gives
+       30,314 cells and 6,370 flops against 29,279 and 5,684 before the
+       change, and the top is planned at 30,300.
    * - 11
      - low
      - The 15 mW top power estimate leaves out the added registers.
-     - Open.
+     - Closed. Section 8.2 estimates the added flops and their clock pins
+       at 1.11 mW at TT (OpenSTA on the synthesized top, beat copies at
+       0.084 toggles a cycle, configuration copies still), about 16 mW for
+       the top before the added clock tree. The first sign-off run on the
+       top before the change recorded 22.0 mW, so the estimate itself is
+       low.
    * - 12
      - low
      - The widths of the tone, occasion and configuration groups are not
        given.
-     - Open.
+     - Closed. Section 5.2 gives each group's width in every stage and at
+       the partition pins, read from ``top_tone_fanout`` and
+       ``prach_corr``.
    * - 13
      - low
      - Two cycle figures of ``occ_start`` are not derived.
-     - Open.
+     - Closed. Section 5.2 derives the start from its buffer's last beat:
+       complete 2 cycles after the beat leaves the hold register, started 8
+       cycles later (I = H + 10) with the noise sum final at H + 8, and at
+       the pins in I + 3, 10 cycles after the last beat. In the traced
+       runs every start that waited for its buffer came exactly 10 cycles
+       after the last beat left the hold register.
    * - 14
      - low
      - Section 10 contradicts the steering-region trial of LR-07, which
        cites no run record.
-     - Open.
+     - Closed, the finding right. Section 10 said that the third stage had
+       not been through the top's layout, but two trials and the build of
+       record placed and globally routed it. Section 10 now says so, and
+       LR-07 names the run record *prach_top with the three-stage tone
+       broadcast*.
 
 
 4 RTL review

@@ -49,19 +49,27 @@ top        ``prach_top``   VDD, VSS, VDD_PRACH  M1 to M7 signal, M8, M9 supply
 
 The planned sizes are corrected to the first synthesis, as the next table
 shows. The partition was synthesized at ``IDFT_WIDTH`` 12, the bottom of its
-range (section 4.4). The ``cells`` setting of the limits stays at twice each
-estimate, and the size check allows 1.5 times that setting.
+range (section 4.4). The top's plan follows its synthesis with the
+three-stage tone broadcast (section 5.2). The ``cells`` setting of the limits
+stays at twice each estimate, and the size check allows 1.5 times that
+setting.
 
 =========  ========  ===============  ==============  ===========  ===========
 Level      Estimate  First synthesis  Planned         ``cells``    Size check
 =========  ========  ===============  ==============  ===========  ===========
 partition  26,000    41,866           42,000          52,000       78,000
-top        14,000    28,159           28,000          28,000       42,000
+top        14,000    28,159           30,300          28,000       42,000
 =========  ========  ===============  ==============  ===========  ===========
 
-The design is therefore planned at about 363,000 instances (eight partitions
-and the top), not the 222,000 of the estimates. Nothing is padded or cut to
-meet the estimates.
+The third broadcast stage adds 616 flops in the RTL (four column copies of
+154 bits), and the second half copy, which synthesis had merged before the
+keep attribute, adds 75. Synthesis merges five registers of the noise
+estimator into the copy of column 0, so the top gains 686 flops. ``make
+synth-top`` at c398db7 gives 30,314 cells, of which 8 are the partition
+instances and 6,370 are flops, against 29,279 cells and 5,684 flops in the
+synthesis before the change. The design is therefore planned at about
+365,000 instances (eight partitions and the top), not the 222,000 of the
+estimates. Nothing is padded or cut to meet the estimates.
 
 2.2 Power domains
 -----------------
@@ -371,12 +379,11 @@ complete, in use). A buffer opens at the first beat of an enabled stream,
 latches the committed stream enables at that beat, and is complete when
 every stream enabled for it has ended its occasion. The top sends
 ``occ_start`` to all eight partitions in the same cycle when RUN is 1, the
-tone port is open, the next buffer has been complete for 8 cycles (the noise
-pipeline and the partition's 3-cycle write latency), the previous occasion
-ends in that cycle or has ended, and fewer than two summary beats are
-pending. The rest of the committed set (roots, shifts, windows, thresholds,
-generation) is taken at ``occ_start`` into the occasion context of its
-parity. The top frees a buffer at cycle 32 of the last root's slot 12 by its
+tone port is open, the next buffer has been complete for 8 cycles, the
+previous occasion ends in that cycle or has ended, and fewer than two
+summary beats are pending. The rest of the committed set (roots, shifts,
+windows, thresholds, generation) is taken at ``occ_start`` into the
+occasion context of its parity. The top frees a buffer at cycle 32 of the last root's slot 12 by its
 own slot counter, 29 cycles after the partitions free it at the end of the
 last readout slot.
 
@@ -385,20 +392,112 @@ Every signal that reaches the partitions (``tone_*``, ``occ_*`` and
 centre, the second as one copy for each half of the die and the third as one
 copy for each column c, which drives the pins of partitions c and c + 4. The
 beats and ``occ_start`` therefore keep at the partition pins the cycle
-spacing they have in the top, and the 8-cycle wait above does not depend on
-the number of stages. The noise estimator takes the beat from the first
-stage. The broadcast latencies are given in the next table, in cycles at
-the pins as the interface document counts them, for a port that does not
-stall.
+spacing they have in the top. The noise estimator takes the beat from the
+first stage. The width of each group in one copy is given in the next
+table, in bits.
 
-=======================================  ========================================
-Path                                     Latency
-=======================================  ========================================
-beat accepted on the tone port, cycle A  at the partition pins in cycle A + 4
-first beat of a stream's occasion        at the partition pins in cycle A + 5
-occasion start counted in cycle I        ``occ_start`` at the pins in cycle I + 3
-partition slot counter                   4 cycles behind the top's
-=======================================  ========================================
+=============  =======  =======  =======  ==============
+Group          Stage 1  Stage 2  Stage 3  Partition pins
+=============  =======  =======  =======  ==============
+tone           84       75 + 8   77       76
+occasion       3        3        3        3
+configuration  66       98       74       70
+copies         1        2 + 1    4        8
+flops          153      259      616
+=============  =======  =======  =======  ==============
+
+The tone group holds the beat's data (64 bits), local stream (2), beat
+index (7), last flag, buffer and valid. Stage 1 holds one valid and an 8-bit
+partition select. Stage 2 holds the two half copies of 75 bits and one
+8-bit valid, one bit a partition. Each column copy holds two valid bits,
+for partitions c and c + 4. The occasion group is start, buffer and parity.
+The configuration group is the root count (2), the root indices (32) and the
+root shifts (32), with the stream enables from stage 2 on (32 bits, of which
+each column copy holds the 8 of its two partitions). Stages 2 and 3 hold 766
+copy flops, and ``make broadcast-copies-top`` checks that synthesis keeps
+every one of them (section 9.3).
+
+A beat reaches the partition pins 3 cycles after it leaves the port's hold
+register, and a beat accepted in cycle A leaves that register in cycle A + 1
+unless it is stalled. The first beat of a stream's occasion stays one cycle
+more while its buffer is chosen. The beat accepted behind it waits that
+cycle in the skid register, and ``s_tone_tready`` is low in the next cycle.
+Every further cycle of a stall adds one cycle. At most one beat reaches the
+pins in any cycle. The latencies are given in the next table, in cycles at
+the pins as the interface document counts them. In the ``workload`` run
+8,828 of the 8,960 beats took A + 4.
+
+===================================================  ================
+Beat accepted on the tone port in cycle A            At the pins
+===================================================  ================
+beat not stalled, skid register empty                A + 4
+first beat of a stream's occasion                    A + 5
+beat accepted in the cycle after such a first beat   A + 5
+first beat accepted in the cycle after another one   A + 6
+===================================================  ================
+
+The occasion start follows the last beat of its buffer as the next table
+shows. H is the cycle in which that beat leaves the hold register and I the
+cycle in which the top counts the start.
+
+=================================================  ====================
+Event                                              Cycle
+=================================================  ====================
+last beat leaves the hold register                 H
+its stream's done bit set                          H + 1
+buffer complete                                    H + 2
+last beat at the partition pins                    H + 3
+last beat written into the tone buffer             edge that ends H + 6
+noise sum final                                    H + 8
+earliest start, buffer complete for 8 cycles       I = H + 10
+``occ_start`` at the partition pins                I + 3
+start taken by the partition's port register       I + 4
+partition slot counter at 0                        I + 5
+=================================================  ====================
+
+The 8-cycle wait covers the noise sum, which the threshold multiplier reads
+in cycle I and which is final 2 cycles earlier. The partition needs
+``occ_start`` at its pins no earlier than 2 cycles after the last beat
+(interface document, section 9.2), and it arrives 10 cycles after. The noise
+estimator reads the first stage, and the beats and ``occ_start`` pass the
+same three stages, so neither margin depends on the number of stages.
+
+The top's slot counter is at 0 in cycle I + 1, so the partitions run 4
+cycles behind it, 3 for the broadcast stages and 1 for the partition's port
+register. The top-side figures that depend on this lag are given in the next
+table, for back-to-back four-root occasions where the row needs it.
+
+=============================================  ===============================
+Figure                                         Value
+=============================================  ===============================
+top's buffer release after the partitions'     29 cycles
+``occ_start`` of the next occasion             taken in the partition's last
+                                               cycle of the running occasion
+last lag of an occasion at the partition pins  292 cycles after the next
+                                               ``occ_start`` at the pins
+last threshold written                         I + 129
+first lag of root 0 at the partition pins      I + 3,368
+summary beat pushed into the report FIFO       8 cycles after the last lag
+                                               leaves the partition
+first write into a freed buffer                at least 37 cycles after the
+                                               partitions free it
+=============================================  ===============================
+
+The top frees a buffer at cycle 32 of slot 12 by its own counter, and the
+partitions free it at the edge that ends cycle 255 of slot 11 by theirs,
+which the top counts as cycle 3 of slot 12. A first beat can be decided for
+the freed buffer one cycle after the top frees it, so its write lands at
+least 8 cycles after the release. The thresholds are ready 3,239 cycles
+before the first lag reaches the partition pins.
+
+The valid and start registers of the three stages are reset by the
+synchronized core reset, and the valids are also cleared in the cycle after
+isolation begins. The data, occasion and configuration copies have no reset
+and load in every cycle. The first edge of the core reset therefore clears
+all three stages at once, and a beat or start still in them is dropped with
+the torn occasion. The stages add nothing to the minimum reset lengths of
+the interface document, since no stage has to be flushed, and the
+partitions behind them are held in reset for 32 cycles at every power-up.
 
 Each partition's profile is registered beside its port, then added in column
 pairs, registered once more on the hop between columns, and added in halves
@@ -631,6 +730,29 @@ a partition, of which the macros take 16 mW (3 mW for each
 15 mW for the top. ``signoff`` measures power at TT with the workload's
 activity (section 9.8).
 
+The third broadcast stage adds 686 flops to the top (section 2.1). Their
+power is estimated with OpenSTA at TT on the synthesized top, with the clock
+at 941 ps, the beat copies toggling 0.084 times a cycle and the occasion and
+configuration copies still. The workload brings a beat every 5.9 cycles, and
+half the bits of a copy change with each beat. The estimate is given in the
+next table.
+
+====================================================  ==========
+Item                                                  Power (mW)
+====================================================  ==========
+766 copy flops of stages 2 and 3, 1.35 uW each        1.03
+686 flops added by the change                         0.93
+their clock pins, 0.49 fF each                        0.18
+added to the top's estimate                           1.11
+====================================================  ==========
+
+The clock tree's buffers and wire for the added sinks are not counted. The
+broadcast's data wire is not counted again, because each bit still runs
+once along the spine. The top is therefore estimated at about 16 mW. The
+first sign-off run on the routed top before the change recorded 22.0 mW at
+TT without the partitions (``runs/signoff.csv``), and the static IR estimate
+of section 8.4 still shares 15 mW over the top's cells.
+
 8.3 Power grid and bumps
 ------------------------
 
@@ -782,7 +904,10 @@ scan-shift-top`` shift patterns through every chain of a placed database at
 5 ns. ``make check-upf`` checks the power intent against the synthesized top.
 ``make flat-timing`` times the routed top with all eight partitions' final
 netlists and SPEF, flat, in every mode at SS and FF (run record *Flat timing
-of the routed top*).
+of the routed top*). ``make broadcast-copies-top`` counts the half and column
+copies of the tone broadcast in the top's synthesized netlist
+(``COPIES_NETLIST``) by name against the arrays that ``top_tone_fanout``
+declares, and fails when any copy bit has no flop of its own.
 
 9.4 Scan
 --------
@@ -933,8 +1058,10 @@ reason from a report, a review finding or a failing test, and is entered in
 the design review document with that reason. The signed-off partition layout
 was built from the RTL before afb405b, and sign-off's equivalence check holds
 it to the current RTL. The routed top and the figures of section 9 were made
-before fbb5201, so the third broadcast stage has not been through the top's
-layout yet.
+before fbb5201. The third broadcast stage has been placed and globally
+routed in two trials and in the top's build of record, whose detailed route
+has not converged (run record *prach_top with the three-stage tone
+broadcast*), so no routed top holds it yet.
 
 The changes made since are listed in the next table. Each names its
 reason and its entry in the design review document.

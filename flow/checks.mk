@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk  Power intent, four-state and scan shift checks
+# checks.mk  Power intent, four-state, scan shift and netlist checks
 # ----------------------------------------------------------------------------
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -146,3 +146,23 @@ nested-black-box-top:
 	    -rd report=$(CHECKS_BUILD)/nested/report.txt -r scripts/nested_black_box_check.py \
 	    > $(CHECKS_BUILD)/nested/check.log 2>&1; \
 	status=$$?; cat $(CHECKS_BUILD)/nested/report.txt 2>/dev/null || tail -5 $(CHECKS_BUILD)/nested/check.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Tone broadcast copies
+# ----------------------------------------------------------------------------
+# Synthesis merges registers with the same inputs and once merged the half
+# copies of the broadcast (design review LR-07), so every half and column
+# copy that top_tone_fanout declares must stand in the netlist as its own flop.
+COPIES_NETLIST ?= $(abspath $(BUILD))/prach_top/1_2_yosys.v
+COPIES_RTL     := rtl/top_tone_fanout.v
+
+.PHONY: broadcast-copies-top
+
+broadcast-copies-top:
+	@test -f $(COPIES_NETLIST) || { echo "broadcast-copies-top: no netlist $(COPIES_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/copies
+	rm -f $(CHECKS_BUILD)/copies/report.txt
+	$(CHECK_RUN) $(PYTHON) scripts/broadcast_copies_check.py --rtl $(COPIES_RTL) --netlist $(COPIES_NETLIST) \
+	    --instance u_tone_fanout --partition prach_corr --report $(CHECKS_BUILD)/copies/report.txt \
+	    > $(CHECKS_BUILD)/copies/check.log 2>&1; \
+	status=$$?; cat $(CHECKS_BUILD)/copies/report.txt 2>/dev/null || tail -5 $(CHECKS_BUILD)/copies/check.log; exit $$status
