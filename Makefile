@@ -68,19 +68,36 @@ floorplan-check-corr: $(CORR_PLACE_FROM)
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
 # Every level from RTL to GDS, then the sign-off command and the project's own
-# checks on the final databases. Each step runs even after another failed;
-# build/signoff/summary.txt lists every step with its result.
-SIGNOFF_STEPS = signoff-corr signoff-top scan-final-corr scan-final-top check-upf xcheck \
-                flat-timing power-cycle-sim bist-final-sim layout-figures ir-maps nested-final-top
+# checks on the final databases. The partition is built and its views written
+# first. Then the partition's checks and the top's flow with its checks run
+# side by side, each branch one step at a time: the partition's run keeps
+# SIGNOFF_CPUS and CHECK_CPUS, the top's flow TOP_CPUS, and the top's sign-off
+# starts on SIGNOFF_CPUS hours after the partition's has ended. Each step runs
+# even after another failed; build/signoff/summary.txt lists every step with
+# its result. check-upf reads the synthesized top, so it runs in the top's
+# branch.
+SIGNOFF_CORR_STEPS = signoff-corr scan-final-corr xcheck
+SIGNOFF_TOP_STEPS  = signoff-top scan-final-top nested-final-top copies-final-top check-upf \
+                     flat-timing power-cycle-sim bist-final-sim layout-figures ir-maps
+SIGNOFF_STEPS      = views-corr $(SIGNOFF_CORR_STEPS) $(SIGNOFF_TOP_STEPS)
 
 .PHONY: signoff signoff-corr signoff-top scan-final-corr scan-final-top nested-final-top
+.PHONY: copies-final-top signoff-branch-corr signoff-branch-top
 
 signoff:
 	mkdir -p $(BUILD)/signoff
 	rm -f $(BUILD)/signoff/summary.txt
-	-$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS:%=step-%)
+	$(MAKE) --no-print-directory macro-libs
+	-$(MAKE) --no-print-directory step-views-corr
+	-$(MAKE) --no-print-directory -k -j 2 signoff-branch-corr signoff-branch-top
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
+
+signoff-branch-corr:
+	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CORR_STEPS:%=step-%)
+
+signoff-branch-top:
+	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_TOP_STEPS:%=step-%)
 
 # The partition's run is repeated only when its layout or a source that the
 # run reads is newer than its report, since it takes about 25 minutes.
@@ -112,16 +129,21 @@ scan-final-top: eco-top
 nested-final-top: eco-top
 	$(MAKE) --no-print-directory nested-black-box-top
 
+copies-final-top: eco-top
+	$(MAKE) --no-print-directory broadcast-copies-top COPIES_NETLIST=$(abspath $(BUILD))/prach_top/eco/6_final.v
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The steps run side by side, each into its own log in $(BUILD)/ci; the logs
 # are printed in this order at the end, then summary.txt. The partition is
-# placed once for the three checks that read it. The flow and the checks
+# placed once for the three checks that read it, and the broadcast copy
+# check waits for the top's synthesis in early-top. The flow and the checks
 # keep their cores (CORR_CPUS, TOP_CPUS, CHECK_CPUS) and the two sign-off
 # runs take CI_BENCH_CORES jobs each. The power-intent check maps the top
 # RTL, as in a fresh clone, since the top's synthesis runs beside it.
-CI_STEPS       = bench-top bench-corr place-corr early-corr floorplan-check-corr early-top check-upf xcheck
+CI_STEPS       = bench-top bench-corr place-corr early-corr floorplan-check-corr early-top \
+                 broadcast-copies-top check-upf xcheck
 CI_BENCH_CORES ?= 7
 
 ci:
@@ -135,6 +157,7 @@ ci:
 	@test $$(grep -c PASS $(BUILD)/ci/summary.txt) -eq $(words $(CI_STEPS))
 
 step-early-corr step-floorplan-check-corr step-early-top: | step-place-corr
+step-broadcast-copies-top: | step-early-top
 
 # ----------------------------------------------------------------------------
 # Logged steps

@@ -231,8 +231,11 @@ set spine_middle [expr {round(($row_low + $row_high) / 2.0 / $fp(row_height)) * 
 # Port registers
 # The tone, report and AXI4-Lite pins sit over the centre channel, and a port
 # path has only what the outside delay leaves (about 440 ps), so each side's
-# port registers stay in the spine half that faces their pins.
-steering_region ports_south [port_registers {s_tone_* s_axil_*}] $fp(center_x) $row_low $spine_middle 0.25
+# port registers stay in the spine half that faces their pins. Packed to 0.25
+# over 23 um, the region's east edge at x = 369 um became the spine's most
+# crossed column (1,402 nets) and detailed route did not converge there, so
+# the region fills 0.1 over 58 um (LR-12).
+steering_region ports_south [port_registers {s_tone_* s_axil_*}] $fp(center_x) $row_low $spine_middle 0.1
 # The report pins' registers load from the FIFO entry that m_rpt_tready
 # selects, so the sixteen entries and their read multiplexer share the
 # north region. Left free, the entries spread over 220 um and the ready path

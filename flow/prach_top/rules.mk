@@ -5,9 +5,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_BUILD := $(abspath $(BUILD))/prach_top
 
-# Six threads on six fixed cores; TOP_CPUS moves them.
-TOP_CPUS    ?= 9-14
-TOP_THREADS := 6
+# Six threads on six fixed cores; TOP_CPUS moves them. Detailed route and
+# the ECO take twelve on TOP_ROUTE_CPUS: in make signoff they start hours
+# after the partition's run has freed those cores.
+TOP_CPUS          ?= 9-14
+TOP_THREADS       := 6
+TOP_ROUTE_CPUS    ?= 0-11
+TOP_ROUTE_THREADS := 12
 
 # DFFHQx4 has no scan twin; only the command line can add to the platform's list.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -37,7 +41,7 @@ corr-views-top:
 	    $(MAKE) --no-print-directory $(TOP_VIEW_FILES); \
 	fi
 
-TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/prach_top/config.mk) \
 	CORR_ABSTRACT=$(TOP_CORR_DIR) \
@@ -48,6 +52,9 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 	OBJECTS_DIR=$(TOP_BUILD)/objects \
 	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_ORFS       = taskset -c $(TOP_CPUS) $(TOP_ORFS_RUN)
+TOP_ROUTE_ORFS = taskset -c $(TOP_ROUTE_CPUS) $(TOP_ORFS_RUN) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 .PHONY: corr-views-top synth-top floorplan-top place-top check-top bumps-top ir-top timing-top image-top clean-top
 .PHONY: cts-top clock-top grt-top route-top final-top eco-top
@@ -120,7 +127,7 @@ grt-top: cts-top
 	grep -A14 "Final congestion report" $(TOP_BUILD)/logs/5_1_grt.log | tail -14
 
 route-top: grt-top
-	$(TOP_ORFS) route
+	$(TOP_ROUTE_ORFS) route
 
 # ----------------------------------------------------------------------------
 # Fill, final report and GDS
@@ -138,11 +145,9 @@ final-top: route-top
 # it. The main flow's files stay as built, and the ECO's 6_final files are
 # what sign-off and the final-netlist checks read. With no miss to repair it
 # routes nothing and only repeats the final report and GDS.
-TOP_ECO         := $(TOP_BUILD)/eco
-TOP_ECO_THREADS := 4
-TOP_ECO_ORFS     = $(TOP_ORFS) RESULTS_DIR=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs \
-                   REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects \
-                   NUM_CORES=$(TOP_ECO_THREADS)
+TOP_ECO      := $(TOP_BUILD)/eco
+TOP_ECO_ORFS  = $(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs \
+                REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 
 $(TOP_ECO)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/prach_top/eco.tcl
 	mkdir -p $(TOP_ECO)
