@@ -612,9 +612,10 @@ the cycle figures of section 5.2.
 4 RTL review
 ============
 
-The generated ROM includes of the partition held two faults. Both are
-fixed in ``scripts/gen_tables.py``, and each is covered by the runs named in
-the next table.
+The generated ROM includes of the partition held two faults, both fixed in
+``scripts/gen_tables.py``. The partition-alone bench found a third, in the
+BIST restart, which is open. Each is listed with its runs in the next
+table.
 
 .. list-table::
    :header-rows: 1
@@ -656,3 +657,19 @@ the next table.
        41,963 instances against 41,926, so the change saves no area.
      - all twelve runs, bit-exact against the model, and ``signoff``
        coverage of ``prach_corr`` and ``prach_top``
+   * - RR-03
+     - medium
+     - A BIST start while BIST runs restarts it in ``prach_corr``, and the
+       interface document (section 10.4) says the restart clears done and
+       fail. Restarted inside any of the macros 1 to 6, the run ends with
+       ``mbist_fail`` at 1 on fault-free memories: a read check still in
+       flight at the restart is judged by tone buffer A's wrapper against
+       its unread output once the select has moved, and the error reaches
+       ``corr_mbist`` after the start has cleared the fail flag.
+     - Open. The run ``bist_restart`` of ``tb/prach_corr_tb.sv`` fails on
+       every seed tried (1 to 5) and stays in the bench as a listed miss,
+       outside the sign-off runs. The top refuses a start while BIST runs
+       (interface document, section 8), so no pin of ``prach_top`` shows
+       it. A fix in ``corr_mbist`` or the wrappers changes the frozen RTL
+       and rebuilds the partition; neither is done.
+     - ``+test=bist_restart`` of ``tb/prach_corr_tb.sv``

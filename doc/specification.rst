@@ -888,6 +888,22 @@ Sim  ``+test=``
 The ``workload`` run gives the activity for power and the throughput figure
 at both levels.
 
+``tb/prach_corr_tb.sv`` drives ``prach_corr`` alone at its pins, since the
+top reads ``prof_last``, ``prof_root`` and ``prof_parity`` only with
+``prof_first``. It checks in every cycle that ``prof_valid`` is high exactly
+for the 256 lags of each root from cycle T + 3,365 + 3,328 r, that
+``prof_first`` marks lag 0, that ``prof_root``, ``prof_parity`` and
+``prof_last`` hold the root slot, the occasion parity and the last-root flag
+over all 256 lags, and that ``prof_data`` is 0 outside them. Profiles of
+equal tones, root and shift must be equal whatever the buffer, parity, root
+slot, beat order or way a stream ends, and a disabled stream must read as
+zero. Its runs ``framing`` (seeds 1 and 2), ``reset`` and ``bist`` are an
+extra bench of the partition's sign-off. A fifth run, ``bist_restart``,
+restarts BIST inside each of the macros 1 to 6 and fails on the RTL: the
+restarted run ends with ``mbist_fail`` at 1 on fault-free memories (design
+review RR-03). It is not among the sign-off runs, since a failing run stops
+the mutant check.
+
 9.3 Sign-off checks
 -------------------
 

@@ -32,6 +32,18 @@ model = ["tb/models/fakeregfile_64x64.v"]
 lib   = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macro_libs/fakeregfile_64x64.lib", fast = "build/macro_libs/fakeregfile_64x64.lib" }
 
 # ------------------------------------------------------------------
+# Partition-alone bench
+# ------------------------------------------------------------------
+# The design's bench stands in the top, which reads prof_last, prof_root
+# and prof_parity only with prof_first. This bench drives prach_corr at its
+# own pins and checks the output stream framing at every lag.
+[[extra_bench]]
+top       = "prach_corr_tb"
+files     = ["tb/prach_tb_memory.sv", "tb/prach_corr_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=framing +seed=1", "+test=framing +seed=2", "+test=reset +seed=3", "+test=bist +seed=4"]
+
+# ------------------------------------------------------------------
 # Implementation files
 # ------------------------------------------------------------------
 [files]
