@@ -69,20 +69,21 @@ floorplan-check-corr: $(CORR_PLACE_FROM)
 # ----------------------------------------------------------------------------
 # Every level from RTL to GDS, then the sign-off command and the project's own
 # checks on the final databases. The partition is built and its views written
-# first. Then the partition's checks and the top's flow with its checks run
-# side by side, each branch one step at a time: the partition's run keeps
-# SIGNOFF_CPUS and CHECK_CPUS, the top's flow TOP_CPUS, and the top's sign-off
-# starts on SIGNOFF_CPUS hours after the partition's has ended. Each step runs
+# first. Then the partition's checks run beside the top's flow, and once the
+# top's ECO has ended, the top's sign-off run beside the top's other checks.
+# Each group runs one step at a time on the cores that its rules name. The
+# IR maps read the power that the top's sign-off run writes, and check-upf
+# reads the synthesized top, so both follow the top's flow. Each step runs
 # even after another failed; build/signoff/summary.txt lists every step with
-# its result. check-upf reads the synthesized top, so it runs in the top's
-# branch.
-SIGNOFF_CORR_STEPS = signoff-corr scan-final-corr xcheck
-SIGNOFF_TOP_STEPS  = signoff-top scan-final-top nested-final-top copies-final-top check-upf \
-                     flat-timing power-cycle-sim bist-final-sim layout-figures ir-maps
-SIGNOFF_STEPS      = views-corr $(SIGNOFF_CORR_STEPS) $(SIGNOFF_TOP_STEPS)
+# its result.
+SIGNOFF_CORR_STEPS   = signoff-corr scan-final-corr xcheck
+SIGNOFF_TOP_RUN      = signoff-top ir-maps
+SIGNOFF_TOP_CHECKS   = scan-final-top nested-final-top copies-final-top check-upf flat-timing \
+                       power-cycle-sim bist-final-sim layout-figures
+SIGNOFF_STEPS        = views-corr eco-top $(SIGNOFF_CORR_STEPS) $(SIGNOFF_TOP_RUN) $(SIGNOFF_TOP_CHECKS)
 
 .PHONY: signoff signoff-corr signoff-top scan-final-corr scan-final-top nested-final-top
-.PHONY: copies-final-top signoff-branch-corr signoff-branch-top
+.PHONY: copies-final-top signoff-branch-corr signoff-branch-top signoff-top-run signoff-top-checks
 
 signoff:
 	mkdir -p $(BUILD)/signoff
@@ -97,7 +98,14 @@ signoff-branch-corr:
 	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CORR_STEPS:%=step-%)
 
 signoff-branch-top:
-	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_TOP_STEPS:%=step-%)
+	-$(MAKE) --no-print-directory -j1 step-eco-top
+	-$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-top-checks
+
+signoff-top-run:
+	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_TOP_RUN:%=step-%)
+
+signoff-top-checks:
+	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_TOP_CHECKS:%=step-%)
 
 # The partition's run is repeated only when its layout or a source that the
 # run reads is newer than its report, since it takes about 25 minutes.
@@ -107,7 +115,7 @@ CORR_SIGNOFF_INPUTS = $(BUILD)/prach_corr/6_final.odb $(BUILD)/prach_corr/6_fina
                       designs/prach_corr.json constraints/prach_corr.sdc $(MACRO_LIBS) \
                       $(wildcard rtl/*.v rtl/*.vh rtl/models/*.v rtl/macros/*.v tb/*.sv tb/models/*.v tb/models/*.sv tb/cells/*.v tests/cases/*/*)
 
-# Both runs are held to the partition flow's cores; SIGNOFF_CPUS moves them.
+# The partition's run keeps the partition flow's cores; SIGNOFF_CPUS moves it.
 SIGNOFF_CPUS ?= 0-7
 
 $(CORR_SIGNOFF_REPORT): $(CORR_SIGNOFF_INPUTS)
@@ -117,8 +125,14 @@ signoff-corr: views-corr
 	$(MAKE) --no-print-directory $(CORR_SIGNOFF_REPORT)
 	grep -q '"verdict": "PASS"' $(CORR_SIGNOFF_REPORT)
 
+# The top's run starts after the top's flow has freed its cores, and the
+# top's other checks keep CHECK_CPUS.
+SIGNOFF_TOP_CPUS ?= 0-7,9-12
+SIGNOFF_TOP_JOBS ?= 12
+
 signoff-top: eco-top macro-libs
-	taskset -c $(SIGNOFF_CPUS) signoff run signoff/prach_top.toml -j $(NUM_CORES) --out $(BUILD)/signoff/prach_top
+	taskset -c $(SIGNOFF_TOP_CPUS) signoff run signoff/prach_top.toml -j $(SIGNOFF_TOP_JOBS) \
+	    --out $(BUILD)/signoff/prach_top
 
 scan-final-corr: final-corr
 	$(MAKE) --no-print-directory scan-shift-corr SCAN_ODB_corr=$(abspath $(BUILD))/prach_corr/6_final.odb
