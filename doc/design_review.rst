@@ -416,8 +416,16 @@ medium, and one of the documents alone is low.
        estimate gave the furthest clamp 529 ps of wire delay, -173.1 ps at
        SS. Kept before the grid, the gates lost their supply pins to
        global_connect (ODB-0383), which the placement check found as 736
-       open pins. A finer tree built after placement, one buffer for every
-       few neighbouring gates, is the next step.
+       open pins. On the top of 9b711d4 the set-back cost the four ports
+       ``scan_out[3]`` to ``scan_out[6]``, whose paths run from the
+       isolation register through partition 4's clamps, about 40 ps at
+       global route (-14.4 ps before it, -56.4 ps after). The UPF now
+       names every AND2 of the flow's cell set (x2, x4, x6 in R, L and
+       SL) as an isolation cell, ``clamp_cells.tcl`` sets back only a
+       clamp outside that list, and ``check-upf`` reads the three
+       threshold voltages' Liberty (pass on the synthesized top and on the
+       mapped RTL). That change is in no build yet; the build of record
+       has the set-back.
      - trials 3 and 4 of run record *prach_top with the three-stage tone
        broadcast*
    * - LR-11
@@ -448,13 +456,18 @@ medium, and one of the documents alone is low.
        wires across any cut. The nets join the centre's port registers,
        the AXI4-Lite register file, the report FIFO and the first
        broadcast stage, packed at x = 345 to 400 um, to logic east of it.
-     - Open. The crowding is at the spine's centre, whose 130 rows are
-       fixed; it asks for the centre's blocks to be spread along the spine.
-       The detailed route of the build of record did not converge, and all
-       1,168 violations of its eleventh round lie at x = 360 to 380 um
-       (1,080 of them within 360 to 370 um), y = 117 to 150 um.
-     - route guides of the build of record's first global route,
-       ``signoff/pending``
+     - Closed at 9b711d4. The detailed route of the earlier build did not
+       converge, and all 1,168 violations of its eleventh round lay at
+       x = 360 to 380 um, y = 117 to 150 um, where the south port region,
+       packed to 0.25 over x = 346 to 369 um, ended. That region now fills
+       0.1 over x = 328.6 to 386.5 um. The top built so (clean clone of
+       c398db7 with that one value, the commit's flow) routed globally
+       with no overflow after two extra rounds (40 s, against 2 edges
+       after 30 rounds), and the detailed router reached 0 violations in
+       its twelfth round (24,500, 5,652, 4,640, 521, 91, 57, 38, 30, 30, 2,
+       2, 0), 1 h 22 min on twelve threads. The last 57 lay at x = 360 to
+       370 um, y = 110 to 120 um, at the south port pins.
+     - run record *Top build of record*
 
 3.1 Review of the tone broadcast change
 ---------------------------------------

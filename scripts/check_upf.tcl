@@ -37,9 +37,12 @@ proc finish {} {
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-# Liberty gives the clamp cell's function.
+# Liberty gives the clamp cells' functions, in every threshold voltage that
+# the UPF lists.
 foreach group {SIMPLE INVBUF} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib*]] 0]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+    }
 }
 
 if {[info exists ::env(UPF_ODB)] && $::env(UPF_ODB) ne ""} {
@@ -47,7 +50,9 @@ if {[info exists ::env(UPF_ODB)] && $::env(UPF_ODB) ne ""} {
     note "netlist  $::env(UPF_ODB)"
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
-    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
 
     # The mapped RTL sees prach_corr as a black box: a LEF of its ports (and
     # of the VDD and VSS pins that the hardened partition has) stands in for

@@ -24,7 +24,9 @@ set_domain_voltage -domain PD_PRACH -voltage 0.70
 # plain AND2x2 gate in the top (prach_clamp), whose second input is
 # clamp_enable, so the clamps sit in the parent domain and give 0 while
 # clamp_enable is low. clamp_enable comes from an always-on register in the
-# clk domain and is held high by test_mode.
+# clk domain and is held high by test_mode. Timing repair may size a clamp or
+# swap its threshold voltage, so every two-input AND that the flow may use is
+# listed.
 set_isolation ISO_PRACH \
     -domain           PD_PRACH \
     -applies_to       outputs \
@@ -36,7 +38,9 @@ set_isolation ISO_PRACH \
 use_interface_cell ISO_PRACH_AND \
     -domain    PD_PRACH \
     -strategy  ISO_PRACH \
-    -lib_cells {AND2x2_ASAP7_75t_R}
+    -lib_cells {AND2x2_ASAP7_75t_R  AND2x4_ASAP7_75t_R  AND2x6_ASAP7_75t_R
+                AND2x2_ASAP7_75t_L  AND2x4_ASAP7_75t_L  AND2x6_ASAP7_75t_L
+                AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Level shifting

@@ -1,10 +1,17 @@
 # ----------------------------------------------------------------------------
-# clamp_cells.tcl  clamp gates back to the isolation cell
+# clamp_cells.tcl  clamp gates kept to the isolation cells
 # ----------------------------------------------------------------------------
-# The UPF names AND2x2_ASAP7_75t_R as the clamp of every partition output.
-# Repair may size a clamp up or swap its threshold voltage; the gate is set
-# back here. The smaller or same-footprint cell needs no legalization.
-set clamp_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+# The UPF names the two-input ANDs that may clamp a partition output. A
+# clamp that is any other cell is set back to AND2x2_ASAP7_75t_R. Repair
+# swaps a clamp only within the AND2 family, all of it listed, so nothing is
+# set back and no legalization follows.
+set clamp_master  [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+# As listed by use_interface_cell in upf/prach_top.upf
+set clamp_masters {
+  AND2x2_ASAP7_75t_R  AND2x4_ASAP7_75t_R  AND2x6_ASAP7_75t_R
+  AND2x2_ASAP7_75t_L  AND2x4_ASAP7_75t_L  AND2x6_ASAP7_75t_L
+  AND2x2_ASAP7_75t_SL AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL
+}
 set restored 0
 set clamps 0
 set outputs 0
@@ -22,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   incr clamps
-  if {[[$inst getMaster] getName] ne "AND2x2_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] ni $clamp_masters} {
     $inst swapMaster $clamp_master
     incr restored
   }
