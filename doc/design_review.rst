@@ -498,14 +498,21 @@ the cycle figures of section 5.2.
      - The top's own worst path of LR-07 (``hold_stream[29]`` to
        ``beat_data_1[38]``, -36.2 ps) ends in the first stage, which the
        change does not touch.
-     - Open. Not traced on the build of record, which has no routed
-       figure yet.
+     - Open. On the top build of record (flow of 9b711d4, routed, before
+       the ECO) that path no longer appears among the misses, but the
+       first stage's group counters do: ``hold_stream[21]`` to
+       ``g_stream[23].count[4]`` reads -17.2 ps at SS in sign-off, behind
+       the lag sum's -30.0 ps.
    * - 2
      - medium
      - The fix is unproven: no routed top, no flat timing, no constraint
        places the column copies beside their partitions, and hold at FF on
        the short wires is not shown.
-     - Open. Flat timing waits for the routed build of record.
+     - Partly closed. Flat timing of the top build of record (routed,
+       before the ECO) reads every path from a top register to a
+       partition pin at +42.5 ps of setup at SS and +85.8 ps of hold at
+       FF, against -52.2 ps on the top of d612e7e. No constraint places
+       the column copies; the ECO'd top is not measured.
    * - 3
      - medium
      - At columns 0 and 3 the column copy, the pass-through stage regions,
@@ -517,8 +524,9 @@ the cycle figures of section 5.2.
      - medium
      - The spine's wire count (about 490 across a cut) was not redone for
        the tree, and the place of the half copies is not stated.
-     - Open. Global route of the build of record overflowed 2 edges, both
-       in one column at x = 367 um by the centre channel.
+     - Open. The column at x = 367 um was crowded by the south port
+       region, not by the tree (LR-12); with that region spread the top
+       routes. The wire count across a cut is still not redone.
    * - 5
      - medium
      - The latency table gives A + 4 for a beat and A + 5 for the first

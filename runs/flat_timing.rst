@@ -130,3 +130,29 @@ Each check of the script was seen to fail on a bad input: a missing SPEF, a
 partition SPEF without its clock net (12 unannotated and 4 partly annotated
 drivers), a top SDC holding ``test_mode`` at 1 in func, and a partition SDC
 with an exception the script does not know.
+
+5 Build of record
+-----------------
+
+``make flat-timing`` ran again from a clone of 50ed3e2 on the top build of
+record (flow of 9b711d4, routed, before the ECO) and the partition build of
+record, three runs at a time on shared cores. The results are listed
+in the next table (ps).
+
+=========  ============  ============  =======================
+Mode       Setup at SS   Hold at FF    Across partition pins
+=========  ============  ============  =======================
+func       -30.0         -1.7          +42.5 setup, +42.1 hold
+capture    -30.0         -1.7          passes
+mbist      -30.0         -1.7          passes
+shift      +1,880.1      -1.7          passes
+=========  ============  ============  =======================
+
+The tone broadcast now reaches every partition pin with +42.5 ps at SS,
+against -52.2 ps on the top of d612e7e. The setup misses are the top's own
+(the lag sum's final adder, -30.0 ps on 19 endpoints in func, and the first
+stage's group counters), as in the top's sign-off run. The hold misses are
+two tone input registers, ``s_tone_tdata[32]`` to ``skid_data[32]``, which
+sign-off of the top reads at +0.7 ps. The func run at SS was repeated after
+an interrupted run had emptied its report, with the same figures. No run was
+made on an ECO'd top.

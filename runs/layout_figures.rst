@@ -9,7 +9,8 @@ partition (``6_final.odb`` of fb13838) and the routed top of
 runs/prach_top_route.rst, one session on one core for each part. Cell power
 for the IR maps comes from the workload runs of the two sign-off runs of
 runs/prach_corr_signoff.rst and runs/prach_top_signoff.rst, at 1.25 times.
-The top's map of VDD_PRACH on M7 is ``runs/prach_top_ir_vdd_prach.png``.
+The top's map of VDD_PRACH on M7, ``runs/prach_top_ir_vdd_prach.png``, now
+shows the top build of record (section 3).
 
 2 Results
 ---------
@@ -56,3 +57,24 @@ was not looked into.
 The maps are static, with the partitions as current sinks at their supply
 pins and their own drop added from the partition's map. No dynamic drop was
 computed.
+
+
+3 Build of record
+-----------------
+
+Both targets ran again on the partition's build of record (clean clone of
+26416a6) and the top's (flow of 9b711d4, routed, before the ECO), from a
+clone of 50ed3e2, with cell power from the workload runs of those two
+sign-off runs (run record *Top build of record*). The figures are listed in
+the next table.
+
+==============================  ================  ================  ==========
+Figure                          prach_corr        prach_top         Limit
+==============================  ================  ================  ==========
+SLVT share, cells               0.55%             6.54% (2,522)     25%
+SLVT share, cell area           0.35%             5.36%             25%
+Top cell power, workload        39.16 mW          24.71 mW          none
+IR, VDD, top cells              none              5.630 mV          16.363 mV
+IR, VDD_PRACH, sum of levels    1.713 mV          11.626 mV         19.0 mV
+IR, VSS, sum of levels          2.195 mV          11.401 mV         19.0 mV
+==============================  ================  ================  ==========

@@ -9,8 +9,9 @@ were run on the clock-tree database of the 130-row spine
 (runs/prach_top_cts.rst), built with the committed scripts of be647d6 in a
 build folder of its own and carried on at d612e7e, whose only flow change is
 the clock routing layers of section 2. The threads were pinned at six. The
-partition views are those of the signed-off partition. The routed picture is
-``runs/prach_top_route.png``.
+partition views are those of the signed-off partition. The picture
+``runs/prach_top_route.png`` now shows the top build of record of 9b711d4
+(run record *Top build of record*), not this layout.
 
 2 Cause and fix
 ---------------

@@ -41,3 +41,10 @@ prach_corr sign-off (layout of 26416a6; memories as black boxes),74a13e2,8.9,0.0
 prach_corr scan-final-corr (build of record; Verilator),34b1012,,,,,,,4 chains 4554 stages 0 wrong; 130 s on one core
 prach_top 5_1_grt (trial 4; wider south port region; clamp tree; far port buffers),7a956a3,-173.1,-8246.0,29.2,0,,,overflow 0 after 3 rounds; worst the clamp enable leaf net (529 ps wire); scan_out[0] -5.4 scan_out[1] +10.3 at global route; not in the flow
 prach_top 5_2_route (build of record; not converged),56f8deb,,,,,841,,25022 to 841 violations in 14 rounds; all at x 360-380 um y 117-150 um (LR-12)
+prach_top 3_place (build of record; south port region 0.1),9b711d4,-41.0,-49.7,,,,,s_tone_tready against the flow's output budget; region x 328.6-386.5 um
+prach_top 4_cts (build of record),9b711d4,-32.7,-43.9,20.2,,,,s_tone_tready; 8 port buffers moved to the spine edge (LR-11)
+prach_top 5_1_grt (build of record),9b711d4,-56.4,-957.1,26.2,0,,,no overflow after 2 extra rounds (40 s); 728 repair buffers; 732 hold buffers; scan_out[3..6] after the clamp set-back
+prach_top 5_2_route (build of record; 12 threads),9b711d4,,,,,0,,24500 to 0 violations in 12 rounds; 1 h 22 min; 638770 um
+prach_top 6_final (build of record; flow constraints),9b711d4,-30.0,-147.0,-21.3,,0,,hold at FF against the flow's 25 ps input margin; u_profile_sum total_data setup
+prach_top eco (build of record),9b711d4,,,,,,,stopped: DRT-1231 on u_axil_regs.r_data[28] SE; neighbour reroute and padding tried; padding crashed the placer
+prach_corr sign-off (build of record; partition bench added),50ed3e2,8.9,0.0,6.0,,0,5596.9,29 passed with lock and record; mutants 100.0/95.0 survivor 102; coverage 99.68/99.52
