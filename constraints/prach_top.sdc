@@ -83,9 +83,16 @@ proc shift_or {budget} {
 # Flow: hold repair keeps 25 ps over the bound at every data input, since the
 # extraction read port hold up to 20 ps under global route's estimate. The
 # input buffer is the port net's driver, so the delay lands at the port side.
+# The ECO times the extraction and sets ::input_hold_margin to 0.
 proc input_min {} {
     upvar 1 mode mode
-    expr {$mode eq "flow" ? -25.0 : 0.0}
+    if {$mode ne "flow"} {
+        return 0.0
+    }
+    if {[info exists ::input_hold_margin]} {
+        return [expr {-$::input_hold_margin}]
+    }
+    return -25.0
 }
 
 set core [at_mean_arrival clk]

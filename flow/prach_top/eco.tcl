@@ -12,24 +12,16 @@
 # changes shape and every wire stays as routed. An ECO that inserted
 # buffers on the top of c398db7 left 66 to 196 violations in the detailed
 # router's incremental runs, against the wires of untouched nets, and each
-# rerun cost about 40 minutes; slew and hold are therefore met before
-# detailed route, and the ECO takes only the setup that routing lost.
+# rerun cost about 40 minutes. Here the resizer takes back the setup that
+# routing lost; eco_apply.tcl adds swaps of its own for hold, slew and
+# output setup.
 
 # load_design names its files from RESULTS_DIR, the main flow's folder above.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../6_final.odb ../6_final.sdc
 source $::env(COMMON_FLOW)/stage_report.tcl
-
-# Port budgets count from the built tree.
-set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
-
-# The final report's extraction, read once for each corner. The wires do
-# not change, so it stays exact through the swaps.
-foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+source $::env(TOP_FLOW)/eco_procs.tcl
+eco_timing
 stage_report 5_eco_before
 
 # ----------------------------------------------------------------------------
@@ -49,20 +41,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns 100 -skip_last_gasp -verbose
-
-# Layout of a master: its size and every pin shape.
-proc eco_master_shape {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
-                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return $shape
-}
 
 set swaps [open $::env(RESULTS_DIR)/5_eco_swaps.txt w]
 set swapped 0
