@@ -502,6 +502,20 @@ medium, and one of the documents alone is low.
        the flow's setup from -30.0 to -23.1 ps in 9 minutes (96f8752).
        Slew and hold must be met before detailed route.
      - run record *ECO of the routed top*
+   * - LR-15
+     - medium
+     - After the ECO of 96f8752 the top of 96f8752 still missed hold by
+       6.3 ps on one input, output setup by 6.6 ps on ``s_tone_tready``,
+       whose path from the isolation register held only SL cells, and the
+       slew limit on 6 pins.
+     - The ECO's second session adds swaps of its own, each kept only if
+       its check holds: hold-path cells one flavour slower, drivers of slew
+       misses one flavour faster, and the launch leaf clock buffer of an
+       output setup miss one flavour faster where the leaf's registers keep
+       their slack. Sign-off's slack check then passes (setup +2.2 ps, hold
+       +3.9 ps) and one slew pin stays at 321.9 ps, on a net that only a
+       larger driver would mend (657a9ae).
+     - run record *Hold, slew and leaf swaps of the top's ECO*
 
 3.1 Review of the tone broadcast change
 ---------------------------------------

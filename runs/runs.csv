@@ -63,3 +63,7 @@ prach_top sign-off subset (build of 96f8752; before the ECO),96f8752,-18.5,,-6.3
 prach_top sign-off subset (build of 96f8752; after the ECO),96f8752,,,-6.3,,,,register setup passes; output setup -6.6 on s_tone_tready; hold s_tone_tdata[30]; 6 pins over slew (329.2 ps)
 prach_top sign-off subset 2 (build of 96f8752; after the ECO),96f8752,,,,,,5691.8,placement routing lvs ir pass; IR VDD 0.63 VDD_PRACH 1.11 VSS 1.02 %; 638370 um
 prach_top sign-off subset 3 (build of 96f8752; after the ECO),96f8752,,,,,,,grid macros power corners pass; power 338.46 mW at TT
+prach_top eco trial (clamps within 60 um; hold and slew swaps; no leaf swap),657a9ae,-24.8,-85.3,-9.7,,,,47 late swaps; leaf pass of the trial made none; flow constraints with sign-off's input hold bound
+prach_top eco (clamps within 60 um; hold slew and leaf swaps),657a9ae,-15.1,-38.4,-9.8,,,,11 setup and 49 late swaps; 38862 wires unchanged; flow constraints with sign-off's input hold bound
+prach_top sign-off subset (build of 96f8752; ECO trial without leaf swaps),657a9ae,-6.6,,4.0,,,,parasitics slack electrical; output setup s_tone_tready; 1 pin over slew (321.9 ps)
+prach_top sign-off subset (build of 96f8752; ECO of 657a9ae),657a9ae,2.2,,3.9,,,,slack and parasitics pass; 1 pin over slew (_48838_/A 321.9 ps)
