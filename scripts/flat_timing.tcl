@@ -702,13 +702,42 @@ foreach name $partitions {
         }
     }
 }
+
+# Leaf cells on each side of the boundary
+set top_cells       {}
+set partition_cells {}
+foreach instance [get_cells -hierarchical *] {
+    if {![$instance is_leaf]} {
+        continue
+    }
+    if {[regexp $partition_pattern [get_full_name $instance]]} {
+        lappend partition_cells $instance
+    } else {
+        lappend top_cells $instance
+    }
+}
+set top_starts [concat [all_inputs -no_clocks] $top_cells]
+set top_ends   [concat [all_outputs] $top_cells]
+
+# Each path is counted in one row, chosen by where it starts and ends. A scan
+# hop leaves one partition through a clamp and enters the next, so a row
+# chosen by the pin crossed alone would count it twice. The rows out of a
+# partition are chosen by their ends, because a -from query takes half a
+# minute where -to takes seconds. That holds only while no path runs through
+# a partition from an input to an output, which is checked below the table.
+set boundary_rows [list \
+    "top to partition"       [list -from $top_starts -through $partition_inputs] \
+    "partition to top"       [list -through $partition_outputs -to $top_ends] \
+    "partition to partition" [list -through $partition_outputs -to $partition_cells]]
+
 note [format "%-28s %8s %8s %12s %14s" direction check endpoints WNS_ps TNS_ps]
-set boundary_starts [dict create "top to partition" {} "partition to top" {}]
-set boundary_ends   [dict create "top to partition" {} "partition to top" {}]
-foreach {direction pins} [list "top to partition" $partition_inputs "partition to top" $partition_outputs] {
+set boundary_starts {}
+set boundary_ends   {}
+foreach {direction selection} $boundary_rows {
     foreach {check side} {setup max hold min} {
-        lassign [path_ends $side -through $pins] count worst total starts ends
+        lassign [path_ends $side {*}$selection] count worst total starts ends
         set key [string map {" " _} $direction]_$check
+        figure ${key}_endpoints $count
         if {!$count} {
             fail "no $check paths $direction"
             note [format "%-28s %8s %8d %12s %14s" $direction $check 0 - -]
@@ -725,8 +754,18 @@ foreach {direction pins} [list "top to partition" $partition_inputs "partition t
     }
 }
 
+# Paths through a partition
+foreach {check side} {setup max hold min} {
+    lassign [path_ends $side -through $partition_inputs -through $partition_outputs] count
+    note [format "%-28s %8s %8d" "through a partition" $check $count]
+    if {$count} {
+        fail "$count $check endpoints are reached through a partition from an input pin to an output pin"
+    }
+}
+
 # The partitions' reset pins alone, whose paths the exceptions of section 4
-# govern. They are part of the rows above and are not counted again.
+# govern. They are part of the top to partition row and are not counted
+# again.
 set reset_pins [get_pins [lmap name $partitions {string cat $name/rst_n}]]
 foreach {check side} {setup max hold min} {
     lassign [path_ends $side -through $reset_pins] count worst total
@@ -740,11 +779,11 @@ foreach {check side} {setup max hold min} {
     note [format "%-28s %8s %8d %12s %14s" "rst_n into partitions" $check $count [ps $worst] [ps $total]]
     figure partition_reset_${check}_wns_ps [ps $worst]
 }
-foreach {direction pins} [list "top to partition" $partition_inputs "partition to top" $partition_outputs] {
+foreach {direction selection} $boundary_rows {
     foreach {check side} {setup max hold min} {
         note ""
         note "$check, $direction"
-        note [paths_text -path_delay $side -through $pins -group_path_count 1]
+        note [paths_text -path_delay $side {*}$selection -group_path_count 1]
     }
 }
 
@@ -755,9 +794,7 @@ lassign [path_ends max -from [all_inputs -no_clocks]] count worst total starts i
 lassign [path_ends max -to [all_outputs]] count worst total output_starts ends
 set port_registers [lsort -unique [concat $input_ends $output_starts]]
 
-# Both ends of every boundary path, sorted by where they sit. Scan chains
-# pass from one partition to the next through the top, so a partition
-# register can start or end a path in either direction.
+# Both ends of every boundary path, sorted by where they sit
 set top_boundary {}
 set partition_boundary {}
 foreach instance [lsort -unique [concat {*}[dict values $boundary_starts] {*}[dict values $boundary_ends]]] {

@@ -18,6 +18,8 @@ set columns {
     top_to_partition_hold_wns_ps                 in_hold
     partition_to_top_setup_wns_ps                out_setup
     partition_to_top_hold_wns_ps                 out_hold
+    partition_to_partition_setup_wns_ps          hop_setup
+    partition_to_partition_hold_wns_ps           hop_hold
     clk_top_port_registers_offset_ps             clk_port
     clk_top_boundary_registers_offset_ps         clk_edge
     clk_partition_port_registers_offset_ps       corr_port
@@ -60,7 +62,8 @@ foreach run $runs {
 lappend lines ""
 lappend lines "Slack and offsets in ps. setup_ends and hold_ends count the violating endpoints, unannotated and"
 lappend lines "partial the drivers with loads whose nets the SPEF leaves out or covers in part."
-lappend lines "in and out are the paths from top registers into the partitions and back."
+lappend lines "in starts at a top register or port and enters a partition, out leaves a partition and ends at a"
+lappend lines "top register or port, and hop leaves one partition and ends in another."
 lappend lines "clk_port, clk_edge and corr_port are the largest clock arrival offsets from the top's mean register"
 lappend lines "arrival at the top's port registers, the top's boundary registers and the partitions' port registers."
 lappend lines "[expr {[llength $runs] - $failed}] of [llength $runs] runs pass."
