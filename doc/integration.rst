@@ -337,10 +337,11 @@ Target                 Views written
 ``make final-top``     database, GDS, netlist, SPEF and SDC of the routed top
                        (``build/prach_top/6_final.*``), built on the
                        partition views above
-``make eco-top``       the same after the slew, setup and hold ECO on the
-                       routed top (``build/prach_top/eco/6_final.*``), which
-                       sign-off reads. Its detailed route has not yet run to
-                       its end.
+``make eco-top``       the same after the ECO on the routed top
+                       (``build/prach_top/eco/6_final.*``), which sign-off
+                       reads. The ECO swaps cells between threshold-voltage
+                       flavours for setup, hold, slew and output setup and
+                       changes no wire.
 ``make handoff``       the hand-off views of both levels (section 9) and the
                        pin tables of section 7, from the final layouts
 ``make signoff``       every level from RTL to GDS, the sign-off runs and the

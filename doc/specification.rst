@@ -686,24 +686,54 @@ The top's port budgets are those of the requirements, given per port in the
 interface document. The partition's budgets are derived from the top's. Both
 ends of a top to partition path are registers at the ports, and both see one
 edge at the mean arrival (section 7.1), so the register to register cycle is
-split at the partition pin as shown in the next table. On the top's side of
-an input the register is the column copy of the tone broadcast (section
-6.2). The 28 ps setup uncertainty is charged once, inside the partition.
+split at the partition pin. On the top's side of an input the register is the
+column copy of the tone broadcast (section 6.2). The 28 ps setup uncertainty
+is charged once, inside the partition. The split is given in the next table,
+with the inputs' delays as measured by flat timing in the functional mode at
+SS on the top of 96f8752 after its first ECO, with the partition build of
+record (run record *Flat timing of the routed top*, section 6).
 
-=================================  ========  ===============  ==================
-Segment                            941 ps    5000 ps (shift)  Constraint
-=================================  ========  ===============  ==================
-top register to partition pin      470.5     2500             input delay, max
-partition pin to port register     442.5     2472             left inside
-port register to partition pin     442.5     2472             left inside
-partition pin to top register      470.5     2500             output delay, max
-=================================  ========  ===============  ==================
+=================================  ======  ========  ========  ======
+Segment                            941 ps  Shift     Measured  Margin
+=================================  ======  ========  ========  ======
+top register to partition pin      470.5   2500      448.4     22.1
+partition pin to port register     442.5   2472      185.9     256.6
+port register to partition pin     442.5   2472
+partition pin to top register      470.5   2500
+=================================  ======  ========  ========  ======
 
 The top side covers the clock to output, the spine wire with its repeaters
-and, for outputs, the clamp gate beside the pin. The minimum delays are 0 ps,
-so the far register's clock to output is left as hold margin. In the
-functional and BIST modes ``rst_n`` of the partition reaches only the
-asynchronous pins of its reset synchronizer and is bounded to one period.
+and, for outputs, the clamp gate beside the pin. It is measured from the clock
+pin of the launching register to the first partition cell beyond the pin, so
+it includes the whole wire that crosses the pin. The worst top side is the
+valid bit from ``column_valid[0][0]`` to the ``tone_valid`` pin of
+``u_corr0``, through an inverter and five buffers. The partition side is the
+delay from the pin to the port register with that register's setup time. It
+takes at most 185.9 ps, so the 442.5 ps left inside stays as planned. The
+output segments were not measured. The minimum delays are 0 ps, so the far
+register's clock to output is left as hold margin.
+
+The measured inputs are listed by group in the next table, in ps.
+
+=================================  =====  =========  ========  =========  =====
+Inputs                             Paths  Top worst  Top mean  Partition  Slack
+=================================  =====  =========  ========  =========  =====
+tone, occasion and configuration   1,192  448.4      177.6     167.6      310.0
+BIST start                         8      436.5      348.3     107.0      262.2
+scan inputs                        32     682.1      564.9     146.7      18.8
+=================================  =====  =========  ========  =========  =====
+
+Every tone, occasion and configuration path starts at a column copy of the
+third broadcast stage. The scan inputs exceed the top's 470.5 ps because their
+worst path starts at the isolation register and passes the clamp enable and
+the clamp of the previous partition's scan output. That path is timed at
+941 ps in the functional and BIST modes, where ``scan_en`` is 0 and the scan
+input is not selected, and its budget in the shift mode is 2500 ps. The BIST
+start register is clocked late, so its pin is reached 496.2 ps after the
+top's mean register arrival, beyond the partition's input delay, with 262.2 ps
+of slack. In the functional and BIST modes ``rst_n`` of the partition reaches
+only the asynchronous pins of its reset synchronizer and is bounded to one
+period.
 
 8 Power
 =======

@@ -156,3 +156,72 @@ two tone input registers, ``s_tone_tdata[32]`` to ``skid_data[32]``, which
 sign-off of the top reads at +0.7 ps. The func run at SS was repeated after
 an interrupted run had emptied its report, with the same figures. No run was
 made on an ECO'd top.
+
+6 Boundary rows and the partition's input budget
+------------------------------------------------
+
+Section 8 of the script chose the top to partition row by every partition
+input pin and the partition to top row by every partition output pin. A scan
+hop leaves one partition at ``scan_out``, passes its clamp and the top's
+wiring and enters the next at ``scan_in``, so it was counted in both rows;
+the +42.5 ps above was such a hop. Each path is now counted once, by where it
+starts and ends: top to partition (from a top port or cell), partition to
+top (to a top port or cell) and partition to partition (from one partition
+into another). The last two are chosen by their ends, since a query by start
+points took 22 to 38 s against 3 to 4 s; that holds only while no path runs
+through a partition from an input to an output, which a fourth row checks
+and fails on. The summary gains the hop columns.
+
+The single-run targets ran two at a time on cores 13 and 14, with the script
+of 50eded6, on the top of 96f8752 after its first ECO (11 swaps) and the
+partition build of record, each in 520 to 597 s. The boundary rows at SS
+and FF in func are listed in the next table (ps, endpoints in brackets).
+
+=========================  ================  ================
+Row                        func, SS, setup   func, FF, hold
+=========================  ================  ================
+top to partition           +18.8 (1,256)     +18.2 (1,232)
+partition to top           +115.5 (340)      +17.8 (340)
+partition to partition     +349.3 (28)       +75.4 (28)
+through a partition        0 paths           0 paths
+=========================  ================  ================
+
+Every boundary row passes in all eight runs. The old script counted 368
+partition to top endpoints where the new one has 340 and 28 hops. The worst
+top to partition path starts in the top: the isolation register, the clamp
+enable, partition 6's scan output clamp and ``u_corr5/scan_in``. Seven runs
+fail on the top's own port paths, as sign-off did on that layout: setup
+-5.9 ps at SS on ``s_tone_tready`` and ``scan_out[5]`` from
+``u_power_ctrl.isolated`` (func, capture, mbist) and hold -5.3 ps at FF on
+``s_tone_tdata[30]`` (every mode); shift at SS passes.
+
+A scratch SDC with two tight maximum delays and a false path on the scan
+outputs made the func FF run fail its rows (top to partition -324.4 ps,
+partition to top -168.5 ps, no partition to partition paths). The through a
+partition row was seen to fail only in a session without parasitics, on a
+scratch partition netlist with ``mbist_start`` wired to ``mbist_done``
+(8 endpoints for setup and for hold).
+
+For the budget of the specification (section 7.2), a query outside the
+repository in the func session at SS ran ``report_checks -from`` the top
+start points ``-through`` each partition input bus and parsed the paths.
+The top side is the arrival at the first partition cell beyond the pin less
+the launch register's clock arrival, so it includes the whole crossing wire
+(on the worst path the pin lies between 447.9 and 448.4 ps). The figures are
+listed in the next table (ps).
+
+=================================  =====  =========  ========  =========  =====
+Inputs                             Paths  Top worst  Top mean  Partition  Slack
+=================================  =====  =========  ========  =========  =====
+tone, occasion and configuration   1,192  448.4      177.6     167.6      310.0
+BIST start                         8      436.5      348.3     107.0      262.2
+scan inputs                        32     682.1      564.9     146.7      18.8
+=================================  =====  =========  ========  =========  =====
+
+The worst tone path runs from ``u_tone_fanout.column_valid[0][0]`` to
+``u_corr0`` ``tone_valid`` through an inverter and five buffers, 22.1 ps
+inside the 470.5 ps budget; with the port register's setup the partition
+side takes at most 185.9 ps of its 442.5 ps. Outputs, hold, FF and the other
+modes were not measured this way, and the query's own summary step stopped
+on the ``rst_n`` paths (a maximum delay has no capture clock), so the saved
+path reports were parsed instead.

@@ -1,0 +1,45 @@
+Hand-off views of both levels
+=============================
+
+1 Run
+-----
+
+``make handoff`` ran once, on one core, in a clone of 0853c44 whose build
+folder linked the partition build of record (clean clone of 26416a6) and
+the top of 96f8752 after the ECO of 657a9ae (``runs/prach_top_eco_swaps.rst``).
+The hand-off scripts are unchanged since 0853c44. It wrote the views of
+section 9 of the integration notes and the pin tables of section 7, and ran
+its own checks on them, in about 30 minutes.
+
+2 Results
+---------
+
+Every check of the target passed. Its closing lines are listed in the next
+table.
+
+==========================  ===========================================================
+Check                       Result
+==========================  ===========================================================
+partition views             GDS, LEF, netlist, Liberty and SPEF of SS, TT and FF
+partition SDC by mode       func, shift, capture and mbist each stand alone, 0 failed
+top views                   783 pins, 715.122 x 270 um, 381 delay arcs a corner
+top SDC by mode             func, shift, capture and mbist each stand alone, 0 failed
+top GDS                     268 cells, 8 placements of the partition as its own GDS
+UPF against the netlists    2,357 checks, 0 failed
+==========================  ===========================================================
+
+The top's Liberty arcs fall from SS to TT to FF, each written in a session
+of its own. Timed on its own SDC and the three SPEF files, the top's func
+mode reads +2.857 ps of setup at SS and +3.936 ps of hold at FF, against
++2.2 ps and +3.9 ps in sign-off. The UPF check read 133,387 instances of the
+final top on PD_TOP's supplies and the partition's 104,780 instances on
+its own VDD and VSS.
+
+3 Not run or not checked
+------------------------
+
+The views were not built from a clean checkout, and not from the top that
+the ECO of 657a9ae would give on a fresh build: the clone linked layouts
+built earlier. The pin tables were generated into the build folder and are
+not committed; the integration notes include them from there. No tool
+outside the target read the views.
