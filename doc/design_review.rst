@@ -546,21 +546,21 @@ the cycle figures of section 5.2.
      - The top's own worst path of LR-07 (``hold_stream[29]`` to
        ``beat_data_1[38]``, -36.2 ps) ends in the first stage, which the
        change does not touch.
-     - Open. On the top build of record (flow of 9b711d4, routed, before
-       the ECO) that path no longer appears among the misses, but the
-       first stage's group counters do: ``hold_stream[21]`` to
-       ``g_stream[23].count[4]`` reads -17.2 ps at SS in sign-off, behind
-       the lag sum's -30.0 ps.
+     - Closed. On the top of 96f8752 after the ECO of 657a9ae sign-off's
+       setup passes in every mode; the first stage's worst path,
+       ``hold_stream[30]`` to ``g_stream[23].discard[0]``, reads +7.0 ps
+       at SS, and flat timing +3.7 ps over the whole top (run record
+       *Flat timing of the routed top*, section 7).
    * - 2
      - medium
      - The fix is unproven: no routed top, no flat timing, no constraint
        places the column copies beside their partitions, and hold at FF on
        the short wires is not shown.
-     - Partly closed. Flat timing of the top build of record (routed,
-       before the ECO) reads every path from a top register to a
-       partition pin at +42.5 ps of setup at SS and +85.8 ps of hold at
-       FF, against -52.2 ps on the top of d612e7e. No constraint places
-       the column copies; the ECO'd top is not measured.
+     - Partly closed. Flat timing of the top of 96f8752 after the ECO of
+       657a9ae passes all eight runs, and reads every path from the top
+       into a partition at +28.5 ps of setup at SS and +18.2 ps of hold at
+       FF, against -52.2 ps of setup on the top of d612e7e. No constraint
+       places the column copies.
    * - 3
      - medium
      - At columns 0 and 3 the column copy, the pass-through stage regions,
@@ -633,7 +633,12 @@ the cycle figures of section 5.2.
      - medium
      - The power-cycle, BIST and flat-timing results of section 9 are for
        the top before the change.
-     - Open. They are marked as such in the README.
+     - Closed. On the top of 96f8752 after the ECO of 657a9ae the power
+       cycle (7,992 cycles, 82,505 checks) and BIST (11,220 cycles,
+       112,098 checks) netlist simulations pass, and flat timing passes
+       all eight runs (run records *Power cycle and BIST on the
+       netlists*, section 7, and *Flat timing of the routed top*,
+       section 7).
    * - 10
      - low
      - The planned top size does not count the added copies.

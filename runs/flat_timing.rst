@@ -225,3 +225,30 @@ side takes at most 185.9 ps of its 442.5 ps. Outputs, hold, FF and the other
 modes were not measured this way, and the query's own summary step stopped
 on the ``rst_n`` paths (a maximum delay has no capture clock), so the saved
 path reports were parsed instead.
+
+7 Top after the ECO of 657a9ae
+------------------------------
+
+The eight runs were repeated with the script of 50eded6, two at a time on
+cores 13 and 14, on the same top after the ECO of 657a9ae
+(``runs/prach_top_eco_swaps.rst``) and the partition build of record. All
+eight pass, the first flat run to do so. The figures are listed in the next
+table (ps).
+
+=========  ============  ============  =========================  ===============
+Mode       Setup at SS   Hold at FF    Top to partition, SS, FF   Hops, SS, FF
+=========  ============  ============  =========================  ===============
+func       +3.7          +3.9          +28.5, +18.2               +349.3, +75.4
+capture    +3.7          +3.9          +35.4, +18.2               +349.3, +75.4
+mbist      +3.7          +3.9          +28.5, +18.2               +349.3, +75.4
+shift      +1,893.6      +3.9          +2,081.2, +18.2            +4,408.3, +75.4
+=========  ============  ============  =========================  ===============
+
+Partition to top reads +115.4 ps at SS and +17.8 ps at FF in every mode
+but shift. No driver is unannotated or partly annotated, and the largest
+clock arrival offsets are 32.4 ps at the top's port registers, 30.3 ps at
+its boundary registers and 31.4 ps at the partitions' port registers,
+within 47 ps. The worst top to partition path gained 9.7 ps, since the
+isolation register's leaf now switches earlier. Each run took 546 to
+596 s. The runs were made from the single-run targets and the summary step
+of ``make flat-timing``, not from the target as one command.

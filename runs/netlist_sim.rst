@@ -119,3 +119,20 @@ random. Latches with set or reset keep the kit's unknown state, since no
 cell of the netlists uses them. The stuck-bit runs used the first netlists
 (the 112-row clock-tree top for BIST, the global-route top for the power
 cycle).
+
+7 Top after the ECO of 657a9ae
+------------------------------
+
+Both runs were repeated, each on a core of its own beside other jobs, on
+the final netlist of the top of 96f8752 after the ECO of 657a9ae
+(``runs/prach_top_eco_swaps.rst``) and the partition build of record, from
+a clone of 0853c44 whose bench and scripts are unchanged since. Both pass::
+
+    power-cycle-sim: cycles 7992, checks 82505, errors 0, power-up seed 1
+    power-cycle-sim: NETLIST SIM PASS, 2697 s
+    bist-final-sim: BIST done after about 10920 cycles
+    bist-final-sim: cycles 11220, checks 112098, errors 0, power-up seed 1
+    bist-final-sim: NETLIST SIM PASS, 4324 s
+
+The stuck-bit and rail variants of section 3 were not repeated on this
+netlist.
