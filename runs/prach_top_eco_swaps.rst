@@ -92,3 +92,19 @@ swaps. The slew report parser in
 ``eco_apply.tcl`` stops on a line it cannot read; it was seen to fail once
 on a copy of its loop fed a line with a trailing word. The swaps were made
 on a top built before 657a9ae, whose flow stages read the same settings.
+
+5 Later runs on the same layout
+-------------------------------
+
+Two more ``signoff run --only`` runs from the same clone read the same
+final files, on six jobs each. The first passed ``placement``, ``grid``,
+``macros``, ``corners``, ``power`` (338.47 mW at TT), ``lvs``, ``ir``
+(1.11% at worst) and ``routing`` (638,374 um). The second passed ``lock``,
+``design``, ``size``, ``structure``, ``crossings``, ``equiv``,
+``coverage``, ``bench``, ``gatesim``, ``exceptions``, ``constrained``,
+``sdc``, ``mutants`` (29 of 30, survivors 24, 94, 95 and 99) and ``rtl``,
+and ``levels``. Its ``drc`` found 14,366 markers of M4.W.3, the ``tool:``
+row's kind, in 4,932 s, and ``goals`` stopped because the die area is
+measured in the first run (193,080 um2 against 193,083 um2). ``record``
+ran in none of the three. Flat timing, the netlist simulations and the
+hand-off on these files are recorded in their own run records.

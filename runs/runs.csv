@@ -67,3 +67,5 @@ prach_top eco trial (clamps within 60 um; hold and slew swaps; no leaf swap),657
 prach_top eco (clamps within 60 um; hold slew and leaf swaps),657a9ae,-15.1,-38.4,-9.8,,,,11 setup and 49 late swaps; 38862 wires unchanged; flow constraints with sign-off's input hold bound
 prach_top sign-off subset (build of 96f8752; ECO trial without leaf swaps),657a9ae,-6.6,,4.0,,,,parasitics slack electrical; output setup s_tone_tready; 1 pin over slew (321.9 ps)
 prach_top sign-off subset (build of 96f8752; ECO of 657a9ae),657a9ae,2.2,,3.9,,,,slack and parasitics pass; 1 pin over slew (_48838_/A 321.9 ps)
+prach_top sign-off subsets 2 and 3 (build of 96f8752; ECO of 657a9ae),657a9ae,,,,,14366,5691.8,placement grid macros corners power lvs ir routing and 14 more pass; drc tool row 14366 M4.W.3; goals not judged in a split run
+prach_top flat timing (build of 96f8752; ECO of 657a9ae),50eded6,3.7,0.0,3.9,,,,8 of 8 runs pass; top to partition +28.5 setup SS +18.2 hold FF
