@@ -108,3 +108,16 @@ row's kind, in 4,932 s, and ``goals`` stopped because the die area is
 measured in the first run (193,080 um2 against 193,083 um2). ``record``
 ran in none of the three. Flat timing, the netlist simulations and the
 hand-off on these files are recorded in their own run records.
+
+``make ir-maps`` on the same files, with the top's power from the first of
+these runs and the partition's from the release build's sign-off (section
+4 of *Release build from a clean checkout*), passed at 1.25 times peak::
+
+    net           top_cells     top_pins    partition        total  verdict
+    VDD               5.575        0.000        0.000        5.575  pass
+    VDD_PRACH         0.000        9.913        1.713       11.626  pass
+    VSS               4.786        9.206        2.195       11.401  pass
+
+``make layout-figures`` passed, with 6.68% of the top's cells and 0.55% of
+the partition's of the SL flavour, against 25%, and every partition's
+registers within 47 ps of the top's mean clock arrival.
