@@ -73,3 +73,67 @@ The setup and hold figures are those of the clock-tree stage. The 130-row
 spine therefore routes only with little margin, and a small change in the
 partition views moves the top's placement enough to overflow. The top's
 steps of ``make signoff`` have not passed from a clean checkout.
+
+4 Third release build
+---------------------
+
+A clean clone of 0853c44, in a folder beside the working tree with an
+empty build folder, ran ``make signoff`` from 12:07 of the session of
+2026-12-27, beside other jobs. The partition's steps are listed in the next
+table, from ``build/signoff/summary.txt``.
+
+===================  ======  ========
+Step                 Result  Time (s)
+===================  ======  ========
+``views-corr``       PASS    3,106
+``signoff-corr``     PASS    1,353
+``scan-final-corr``  PASS    296
+``xcheck``           PASS    5
+===================  ======  ========
+
+The partition's synthesis netlist, final netlist and slow view have the
+same checksums as those of the partition build of record (clean clone of
+26416a6), so the partition flow repeats exactly from a clean checkout. The
+top's synthesis netlist equals that of the top of 96f8752 but for its
+source-path attributes, and its flow repeated that top's figures: global
+route 698,481 um with -44.7 ps of setup at SS and no overflow, detailed
+route 0 violations and 638,374 um in 1 h 05 min. The ECO of 657a9ae, run on
+this routed top in a clone of da3761d, chose the same 11 setup and 49 late
+swaps as on the top of 96f8752, with the same report, so the layout that
+``runs/prach_top_eco_swaps.rst`` checks is the one that a clean checkout
+builds with that ECO.
+
+The top's steps that had ended when this record was written are listed in
+the next table, from the same summary.
+
+====================  ======  ========
+Step                  Result  Time (s)
+====================  ======  ========
+``eco-top``           PASS    10,612
+``scan-final-top``    PASS    597
+``nested-final-top``  PASS    395
+``copies-final-top``  PASS    300
+``check-upf``         PASS    2
+``signoff-top``       FAIL    2,208
+====================  ======  ========
+
+``eco-top`` includes the top's whole flow from synthesis. Its ECO is that of
+0853c44, so the top was judged with the setup swaps alone::
+
+    SIGNOFF FAIL prach_top (not signed off): 26 passed; failed: record;
+    open: drc, slack, electrical; not applicable: frozen, antenna, rebuilt,
+    faults
+
+Its figures are those of the top of 96f8752 after the same ECO: output
+setup -6.6 ps on ``s_tone_tready``, hold -6.3 ps on ``s_tone_tdata[30]``,
+6 pins over the slew limit (worst 329.2 ps), 14,366 markers of M4.W.3,
+338.46 mW, and ``goals`` passes (die area 193,080 um2). ``record`` failed on
+the setup figure, -6.6 ps against the -30.0 ps recorded for the top of
+9b711d4. The top's flat timing, IR maps, power cycle and BIST simulations,
+layout figures and mutant proofs were running or still to run, one after
+another, and were expected to end after the session; their results on the same layout
+after the ECO of 657a9ae are in ``runs/prach_top_eco_swaps.rst``,
+``runs/flat_timing.rst`` and ``runs/netlist_sim.rst``.
+
+No release is declared: the run is of 0853c44, whose ECO leaves the top's
+slack open, and it did not end within the session.

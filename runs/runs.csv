@@ -69,3 +69,4 @@ prach_top sign-off subset (build of 96f8752; ECO trial without leaf swaps),657a9
 prach_top sign-off subset (build of 96f8752; ECO of 657a9ae),657a9ae,2.2,,3.9,,,,slack and parasitics pass; 1 pin over slew (_48838_/A 321.9 ps)
 prach_top sign-off subsets 2 and 3 (build of 96f8752; ECO of 657a9ae),657a9ae,,,,,14366,5691.8,placement grid macros corners power lvs ir routing and 14 more pass; drc tool row 14366 M4.W.3; goals not judged in a split run
 prach_top flat timing (build of 96f8752; ECO of 657a9ae),50eded6,3.7,0.0,3.9,,,,8 of 8 runs pass; top to partition +28.5 setup SS +18.2 hold FF
+prach_top sign-off (clean checkout of 0853c44; make signoff),0853c44,-6.6,,-6.3,,14366,5691.8,SIGNOFF FAIL 26 passed; record failed; drc slack electrical open; figures equal to the top of 96f8752 after the ECO of 96f8752
