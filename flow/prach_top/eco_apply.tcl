@@ -41,8 +41,8 @@ close $stream
 # here, on the extraction with no resizer loaded, and each is kept only if
 # its check holds: a cell on a hold miss one flavour slower where its setup
 # allows, the driver of a slew miss one flavour faster where its hold
-# allows, and, for an output that misses setup with no data cell left to
-# speed, the launch register's leaf clock buffer one flavour faster where
+# allows, and, for an output that still misses setup after the resizer's
+# swaps, the launch register's leaf clock buffer one flavour faster where
 # the leaf's other registers keep their slack.
 eco_timing
 
