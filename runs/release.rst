@@ -115,6 +115,7 @@ Step                  Result  Time (s)
 ``copies-final-top``  PASS    300
 ``check-upf``         PASS    2
 ``signoff-top``       FAIL    2,208
+``ir-maps``           PASS    901
 ====================  ======  ========
 
 ``eco-top`` includes the top's whole flow from synthesis. Its ECO is that of
@@ -129,7 +130,8 @@ setup -6.6 ps on ``s_tone_tready``, hold -6.3 ps on ``s_tone_tdata[30]``,
 6 pins over the slew limit (worst 329.2 ps), 14,366 markers of M4.W.3,
 338.46 mW, and ``goals`` passes (die area 193,080 um2). ``record`` failed on
 the setup figure, -6.6 ps against the -30.0 ps recorded for the top of
-9b711d4. The top's flat timing, IR maps, power cycle and BIST simulations,
+9b711d4. ``ir-maps`` read 5.575, 11.626 and 11.401 mV on VDD, VDD_PRACH and
+VSS at 1.25 times peak, against 19.0 mV. The top's flat timing, power cycle and BIST simulations,
 layout figures and mutant proofs were running or still to run, one after
 another, and were expected to end after the session; their results on the same layout
 after the ECO of 657a9ae are in ``runs/prach_top_eco_swaps.rst``,
