@@ -116,6 +116,7 @@ Step                  Result  Time (s)
 ``check-upf``         PASS    2
 ``signoff-top``       FAIL    2,208
 ``ir-maps``           PASS    901
+``flat-timing``       FAIL    2,937
 ====================  ======  ========
 
 ``eco-top`` includes the top's whole flow from synthesis. Its ECO is that of
@@ -131,7 +132,10 @@ setup -6.6 ps on ``s_tone_tready``, hold -6.3 ps on ``s_tone_tdata[30]``,
 338.46 mW, and ``goals`` passes (die area 193,080 um2). ``record`` failed on
 the setup figure, -6.6 ps against the -30.0 ps recorded for the top of
 9b711d4. ``ir-maps`` read 5.575, 11.626 and 11.401 mV on VDD, VDD_PRACH and
-VSS at 1.25 times peak, against 19.0 mV. The top's flat timing, power cycle and BIST simulations,
+VSS at 1.25 times peak, against 19.0 mV. ``flat-timing``, with the script of
+0853c44, passed one run of eight and missed on the top's own port paths,
+setup -5.9 ps at SS and hold -5.3 ps at FF, as on the top of 96f8752 after
+the same ECO. The top's flat timing, power cycle and BIST simulations,
 layout figures and mutant proofs were running or still to run, one after
 another, and were expected to end after the session; their results on the same layout
 after the ECO of 657a9ae are in ``runs/prach_top_eco_swaps.rst``,
