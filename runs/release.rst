@@ -135,9 +135,9 @@ the setup figure, -6.6 ps against the -30.0 ps recorded for the top of
 VSS at 1.25 times peak, against 19.0 mV. ``flat-timing``, with the script of
 0853c44, passed one run of eight and missed on the top's own port paths,
 setup -5.9 ps at SS and hold -5.3 ps at FF, as on the top of 96f8752 after
-the same ECO. The top's flat timing, power cycle and BIST simulations,
-layout figures and mutant proofs were running or still to run, one after
-another, and were expected to end after the session; their results on the same layout
+the same ECO. The top's power cycle and BIST simulations, layout figures
+and mutant proofs were running or still to run, one after another, and
+were expected to end after the session; their results on the same layout
 after the ECO of 657a9ae are in ``runs/prach_top_eco_swaps.rst``,
 ``runs/flat_timing.rst`` and ``runs/netlist_sim.rst``.
 
