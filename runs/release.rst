@@ -117,6 +117,7 @@ Step                  Result  Time (s)
 ``signoff-top``       FAIL    2,208
 ``ir-maps``           PASS    901
 ``flat-timing``       FAIL    2,937
+``power-cycle-sim``   PASS    1,720
 ====================  ======  ========
 
 ``eco-top`` includes the top's whole flow from synthesis. Its ECO is that of
@@ -135,9 +136,10 @@ the setup figure, -6.6 ps against the -30.0 ps recorded for the top of
 VSS at 1.25 times peak, against 19.0 mV. ``flat-timing``, with the script of
 0853c44, passed one run of eight and missed on the top's own port paths,
 setup -5.9 ps at SS and hold -5.3 ps at FF, as on the top of 96f8752 after
-the same ECO. The top's power cycle and BIST simulations, layout figures
-and mutant proofs were running or still to run, one after another, and
-were expected to end after the session; their results on the same layout
+the same ECO. ``power-cycle-sim`` passed on the clean build's final
+netlists. The BIST simulation, layout figures and mutant proofs were
+running or still to run, one after another, and were expected to end
+after the session; their results on the same layout
 after the ECO of 657a9ae are in ``runs/prach_top_eco_swaps.rst``,
 ``runs/flat_timing.rst`` and ``runs/netlist_sim.rst``.
 
