@@ -73,5 +73,5 @@ prach_top sign-off (clean checkout of 0853c44; make signoff),0853c44,-6.6,,-6.3,
 prach_top netlist simulations (build of 96f8752; ECO of 657a9ae),657a9ae,,,,,,,power cycle 7992 cycles 0 errors 2697 s; BIST 11220 cycles 0 errors 4324 s
 prach_top ir-maps and layout-figures (build of 96f8752; ECO of 657a9ae),657a9ae,,,,,,,VDD 5.575 VDD_PRACH 11.626 VSS 11.401 mV of 19.0 at 1.25x; SL 6.68% of top cells
 prach_top handoff (build of 96f8752; ECO of 657a9ae),657a9ae,,,,,,,every handoff check passes; UPF 2357 checks; views of both levels; not from a clean checkout
-prach_corr make signoff steps (clean checkout of 0853c44),0853c44,8.9,0.0,6.0,,0,5596.9,views-corr signoff-corr scan-final-corr xcheck pass; netlists and slow view equal to the build of record
+prach_corr make signoff steps (clean checkout of 0853c44),0853c44,8.9,0.0,6.0,,,5596.9,views-corr signoff-corr scan-final-corr xcheck pass; netlists and slow view equal to the build of record
 prach_top make signoff top steps (clean checkout of 0853c44),0853c44,,,,,,,eco-top scan nested copies check-upf ir-maps power-cycle pass; flat-timing 1 of 8; bist figures proofs not ended in the session
