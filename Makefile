@@ -104,17 +104,19 @@ mutant-proofs:
 # Every level from RTL to GDS, then the sign-off command and the project's own
 # checks on the final databases. The partition is built and its views written
 # first. Then the partition's checks run beside the top's flow, and once the
-# top's ECO has ended, the top's sign-off run beside the top's other checks.
-# Each group runs one step at a time on the cores that its rules name. The
-# IR maps read the power that the top's sign-off run writes, and check-upf
-# reads the synthesized top, so both follow the top's flow. Each step runs
-# even after another failed; build/signoff/summary.txt lists every step with
-# its result.
+# top's ECO has ended, four groups run side by side on cores of their own:
+# the top's sign-off run with the maps and figures that follow it, the two
+# netlist simulations, flat timing, and the shorter checks. Each group runs
+# one step at a time. The IR maps read the power that the top's sign-off run
+# writes, and check-upf reads the synthesized top, so both follow the top's
+# flow. Each step runs even after another failed; build/signoff/summary.txt
+# lists every step with its result.
 SIGNOFF_CORR_STEPS   = signoff-corr scan-final-corr xcheck
-SIGNOFF_TOP_RUN      = signoff-top ir-maps
-SIGNOFF_TOP_CHECKS   = scan-final-top nested-final-top copies-final-top check-upf flat-timing \
-                       power-cycle-sim bist-final-sim layout-figures mutant-proofs
-SIGNOFF_STEPS        = views-corr eco-top $(SIGNOFF_CORR_STEPS) $(SIGNOFF_TOP_RUN) $(SIGNOFF_TOP_CHECKS)
+SIGNOFF_TOP_RUN      = signoff-top ir-maps layout-figures
+SIGNOFF_TOP_SIMS     = bist-final-sim power-cycle-sim
+SIGNOFF_TOP_CHECKS   = scan-final-top nested-final-top copies-final-top check-upf mutant-proofs
+SIGNOFF_STEPS        = views-corr eco-top $(SIGNOFF_CORR_STEPS) $(SIGNOFF_TOP_RUN) $(SIGNOFF_TOP_SIMS) \
+                       flat-timing $(SIGNOFF_TOP_CHECKS)
 
 .PHONY: signoff signoff-corr signoff-top scan-final-corr scan-final-top nested-final-top
 .PHONY: copies-final-top signoff-branch-corr signoff-branch-top signoff-top-run signoff-top-checks
@@ -133,13 +135,23 @@ signoff-branch-corr:
 
 signoff-branch-top:
 	-$(MAKE) --no-print-directory -j1 step-eco-top
-	-$(MAKE) --no-print-directory -k -j 2 signoff-top-run signoff-top-checks
+	-$(MAKE) --no-print-directory -k -j 5 signoff-top-run signoff-top-checks $(SIGNOFF_TOP_SIMS:%=step-%) \
+	    step-flat-timing
 
 signoff-top-run:
 	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_TOP_RUN:%=step-%)
 
 signoff-top-checks:
 	-$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_TOP_CHECKS:%=step-%)
+
+# The two simulations keep a core and a work folder each, since both build
+# their netlists into NETSIM_WORK. Flat timing runs two sessions at a time.
+step-bist-final-sim:   export NETSIM_CPUS = 9
+step-bist-final-sim:   export NETSIM_WORK = $(abspath $(BUILD))/checks/netlist_sim_bist
+step-power-cycle-sim:  export NETSIM_CPUS = 10
+step-power-cycle-sim:  export NETSIM_WORK = $(abspath $(BUILD))/checks/netlist_sim_power
+step-flat-timing:      export FLAT_CPUS   = 13-14
+step-flat-timing:      export FLAT_JOBS   = 2
 
 # The partition's run is repeated only when its layout or a source that the
 # run reads is newer than its report, since it takes about 25 minutes.
@@ -159,10 +171,11 @@ signoff-corr: views-corr
 	$(MAKE) --no-print-directory $(CORR_SIGNOFF_REPORT)
 	grep -q '"verdict": "PASS"' $(CORR_SIGNOFF_REPORT)
 
-# The top's run starts after the top's flow has freed its cores, and the
-# top's other checks keep CHECK_CPUS.
-SIGNOFF_TOP_CPUS ?= 0-7,9-12
-SIGNOFF_TOP_JOBS ?= 12
+# The top's run starts after the top's flow has freed its cores, and leaves
+# core 8 to the shorter checks, 9 and 10 to the simulations and 13 and 14 to
+# flat timing.
+SIGNOFF_TOP_CPUS ?= 0-7,11-12
+SIGNOFF_TOP_JOBS ?= 10
 
 signoff-top: eco-top macro-libs
 	taskset -c $(SIGNOFF_TOP_CPUS) signoff run signoff/prach_top.toml -j $(SIGNOFF_TOP_JOBS) \

@@ -5,8 +5,10 @@
 FLOW_HOME  ?= /opt/orfs/flow
 FLAT_BUILD := $(abspath $(BUILD))/flat_timing
 
-# One sta thread on one fixed core; FLAT_CPUS moves it.
+# One sta thread a session on fixed cores; FLAT_CPUS moves them and FLAT_JOBS
+# sets how many sessions run at once.
 FLAT_CPUS ?= 8
+FLAT_JOBS ?= 1
 
 .PHONY: flat-timing flat-timing-runs clean-flat-timing
 
@@ -112,7 +114,7 @@ flat-timing-runs: $(FLAT_PASSES)
 # Every run goes ahead when one fails, and the table shows them all.
 flat-timing:
 	@status=0; \
-	$(MAKE) --no-print-directory -k flat-timing-runs || status=1; \
+	$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) flat-timing-runs || status=1; \
 	tclsh scripts/flat_timing/summary.tcl $(FLAT_BUILD) $(FLAT_RUNS) || status=1; \
 	exit $$status
 
