@@ -528,7 +528,8 @@ the pass-through and lag-sum latencies, the power intent and scan domains,
 the budget arithmetic and the floorplan dimensions. It gave 14 findings,
 listed in the next table with their state. Findings 5 to 8 and 10 to 14 are
 closed by derivation from the RTL, by traced bench runs and by checks on the
-synthesized top. Findings 1 to 4 and 9 wait for a routed top. The traced
+synthesized top. Findings 1, 3, 4 and 9 are closed on the routed top, and 2
+in part. The traced
 runs below were read through a bench probe that printed the stage signals
 and asserted nothing; it is not in the repository, so no bench check guards
 the cycle figures of section 5.2.
@@ -566,15 +567,36 @@ the cycle figures of section 5.2.
      - At columns 0 and 3 the column copy, the pass-through stage regions,
        two partitions' port registers and 92 clamps share about 60 um of
        spine; the fit is not shown.
-     - Open. Placement and global route of the build of record passed
-       there; the cell area at those columns is not given.
+     - Closed. On the routed top of 96f8752 after the ECO of 657a9ae,
+       ``scripts/spine_figures.tcl`` divides the spine into one window a
+       column, bounded by the centres of the channels beside it. Cells use
+       12.6% of the 5,987.2 um2 of rows at column 0 and 4.8% at column 3,
+       against 45.3% and 29.8% at columns 1 and 2 and 23.4% over the whole
+       spine. At column 0 the column copy takes 35.8 um2, the pass-through
+       stage 93.7 um2, the port registers 29.2 um2 and the clamps 8.0 um2,
+       and at column 3 15.3, 93.7, 29.3 and 8.5 um2. Each 40 um pass-through
+       region holds only its 257 registers, at 6.8%. The port registers and
+       clamps lie in their own column's window, 89 of the 92 clamps at
+       column 0. Of the column copies, 112 of column 3's 154 registers and 58
+       of column 0's lie in the next column toward the centre, since no
+       constraint places them (finding 2).
    * - 4
      - medium
      - The spine's wire count (about 490 across a cut) was not redone for
        the tree, and the place of the half copies is not stated.
-     - Open. The column at x = 367 um was crowded by the south port
-       region, not by the tree (LR-12); with that region spread the top
-       routes. The wire count across a cut is still not redone.
+     - Closed, the count redone. On the same routed top,
+       ``scripts/spine_figures.tcl`` counts the routed signal nets whose
+       wires in the spine cross a vertical line. The middles of columns 0
+       to 3 are crossed by 400, 1,037, 867 and 400 nets, and the channel
+       centres by 679, 1,158 (the spine centre) and 499; no line is crossed
+       by more than 1,224 nets (x = 364.5 um). The plan's 490 holds only in
+       the outer columns. At the centre 494 of the nets use M4, which has
+       731 tracks in the spine, 372 use M2 of 911 and 301 use M6 of 549. The
+       pass-through bus gives up to 257 nets at every line and the tone
+       broadcast 76 to 294. The half copies lie beside the spine centre:
+       ``u_tone_fanout.half_*[0]`` (75 registers) at x = 168.6 to 490.9 um,
+       mean 260.2 um, and ``u_tone_fanout.half_*[1]`` at x = 391.9 to
+       501.4 um, mean 445.5 um.
    * - 5
      - medium
      - The latency table gives A + 4 for a beat and A + 5 for the first

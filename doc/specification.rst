@@ -619,11 +619,15 @@ edges or more at the spine centre, where the report FIFO and the centre
 channel's pins add their own wiring and the via stacks of the M5 straps take
 a quarter of the M2 and M4 tracks. With 130 rows (35.1 um) it routed with no
 overflow (run record *prach_top global route*), so the spine has 130 rows.
-The count does not hold at the centre. With the three-stage broadcast,
-1,402 nets cross the cut at x = 368.8 um on the build of record, where the
-port registers, the AXI4-Lite register file, the report FIFO and the first
-broadcast stage meet, and global route overflows there (design review
-LR-12). Rows fill the spine, y = 117.45 to 152.55 um, and exist nowhere else, so the
+The count holds only in the outer columns. On the routed top of 96f8752
+after the ECO of 657a9ae, 400 routed nets cross the middle of column 0 and
+of column 3, 1,037 and 867 the middles of columns 1 and 2, and 1,158 the
+spine centre, where the port registers, the AXI4-Lite register file, the
+report FIFO and the first broadcast stage meet; no vertical line is crossed
+by more than 1,224 (``scripts/spine_figures.tcl``, design review 3.1
+finding 4). On the build of record before the south port region was spread,
+1,402 nets crossed x = 368.8 um and global route overflowed there (design
+review LR-12). Rows fill the spine, y = 117.45 to 152.55 um, and exist nowhere else, so the
 column channels and die margins hold only routing and supply straps.
 
 All top logic is in the spine. The tone broadcast has its first stage at the

@@ -38,7 +38,7 @@ figures_inputs = for file in $(1); do \
 	    test -s $$file || { echo "figures: missing $$file"; exit 1; }; \
 	done
 
-.PHONY: layout-figures layout-figures-corr layout-figures-top ir-maps ir-maps-corr ir-maps-top
+.PHONY: layout-figures layout-figures-corr layout-figures-top ir-maps ir-maps-corr ir-maps-top spine-figures-top
 
 # ----------------------------------------------------------------------------
 # Layout figures
@@ -88,6 +88,19 @@ layout-figures-top:
 	    cat $(FIGURES_BUILD)/prach_top_$$part.txt; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Spine figures
+# ----------------------------------------------------------------------------
+# Cell area of each column's window and the routed nets across vertical
+# cuts of the spine (design review 3.1, findings 3 and 4).
+spine-figures-top:
+	@$(call figures_inputs,$(TOP_FIGURES_ODB))
+	mkdir -p $(FIGURES_BUILD)
+	SPINE_ODB=$(TOP_FIGURES_ODB) SPINE_REPORT=$(FIGURES_BUILD)/prach_top_spine.txt \
+	    taskset -c $(FIGURES_CPUS) openroad -exit -no_init -no_splash -threads 1 scripts/spine_figures.tcl \
+	    > $(FIGURES_BUILD)/prach_top_spine.log 2>&1 || { tail -3 $(FIGURES_BUILD)/prach_top_spine.log; exit 1; }
+	cat $(FIGURES_BUILD)/prach_top_spine.txt
 
 # ----------------------------------------------------------------------------
 # IR maps

@@ -13,10 +13,12 @@ set ::fp(column_grid)    0.576   ;# common multiple of the M3, M5 and M7 pitches
 set ::fp(margin)         5.0
 set ::fp(channel_max)    12.0
 
-# The spine carries about 490 horizontal wires across any vertical cut: the
-# pass-through bus (257), the tone broadcast (80), the configuration fan-out
-# (75), the profile sums toward the centre (70) and control. At half of the
-# 34 M4 and M6 tracks a micron that needs 28.5 um. With 112 rows (30.24 um)
+# The spine was sized for about 490 horizontal wires across a vertical cut:
+# the pass-through bus (257), the tone broadcast (80), the configuration
+# fan-out (75), the profile sums toward the centre (70) and control. At half
+# of the 34 M4 and M6 tracks a micron that needs 28.5 um. The routed top
+# holds that count only in the outer columns and has up to 1,224 near the
+# centre (design review 3.1, finding 4). With 112 rows (30.24 um)
 # global route overflowed 424 edges at the centre, where the report FIFO and
 # the centre channel's pins add their own wiring and the M5 straps' via
 # stacks take a quarter of M2 and M4 every 2.7 um; 130 rows (35.1 um) routed
