@@ -516,6 +516,20 @@ medium, and one of the documents alone is low.
        +3.9 ps) and one slew pin stays at 321.9 ps, on a net that only a
        larger driver would mend (657a9ae).
      - run record *Hold, slew and leaf swaps of the top's ECO*
+   * - LR-16
+     - medium
+     - The last slew pin of the top, ``_48838_/A`` at 321.9 ps, lies at the
+       far end of 189.8 um of wire whose resistance sets the slew, so no
+       swap mends it. A buffer halfway along the net did not route on the
+       routed top: a new router session finds 576 markers of its own check
+       on the flow's routed database, which sign-off's routing and DRC
+       checks pass, stops on DRT-1231 at an untouched pin and rips up nets
+       near the markers, 122 violations after one round for three rerouted
+       nets.
+     - Open. The buffering ECO stays out of the flow. The repair belongs
+       before detailed route, on nets whose routed wire resistance sets the
+       slew, and needs a new top build.
+     - run record *Slew buffer and incremental route on the routed top*
 
 3.1 Review of the tone broadcast change
 ---------------------------------------

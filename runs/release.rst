@@ -145,3 +145,98 @@ after the ECO of 657a9ae are in ``runs/prach_top_eco_swaps.rst``,
 
 No release is declared: the run is of 0853c44, whose ECO leaves the top's
 slack open, and it did not end within the session.
+
+5 Release 1.0
+-------------
+
+A clean clone of 9de404e, in a folder beside the working tree with an
+empty build folder, ran ``make signoff`` from 17:55 of the session of
+2026-12-27, with the top's checks in four groups side by side. Its steps
+are listed in the next table, from ``build/signoff/summary.txt``, in the
+order they ended.
+
+====================  ======  ========
+Step                  Result  Time (s)
+====================  ======  ========
+``views-corr``        PASS    2,068
+``signoff-corr``      PASS    1,490
+``scan-final-corr``   PASS    114
+``xcheck``            PASS    1
+``eco-top``           PASS    6,256
+``scan-final-top``    PASS    688
+``nested-final-top``  PASS    532
+``copies-final-top``  PASS    399
+``check-upf``         PASS    2
+``mutant-proofs``     PASS    248
+``flat-timing``       PASS    2,105
+``power-cycle-sim``   PASS    2,303
+``signoff-top``       FAIL    2,879
+``bist-final-sim``    PASS    3,004
+``ir-maps``           PASS    365
+``layout-figures``    PASS    195
+====================  ======  ========
+
+The whole run took 3 h 16 min, to 21:11, against about eight hours for the
+steps one after another: the partition's build and views 34 minutes, the top's flow
+and ECO 1 h 44 min after them, and the top's checks 57 minutes after the
+ECO. The partition's synthesis netlist, final netlist and slow view have
+the same checksums as those of the partition build of record, and its
+sign-off run ends in SIGNOFF PASS with 29 checks, ``record`` included. The
+top's final netlist after the ECO equals that of the top of 96f8752 after
+the ECO of 657a9ae byte for byte: the ECO chose the same 11 setup and 49
+late swaps, and detailed route gave 638,374 um with no violation.
+
+The top's sign-off run ends::
+
+    SIGNOFF FAIL prach_top (not signed off): 27 passed; failed: record;
+    open: drc, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` fails on one figure: the setup slack, +2.2 ps, lies further
+than 2% of the period from the -30.0 ps recorded for the top of 9b711d4
+before any ECO. ``electrical`` is open on one pin, ``_48838_/A`` at
+321.9 ps against 320 ps, and ``drc`` on 14,366 markers of M4.W.3 (pending
+rows ``prach_top:electrical`` and ``prach_top:drc``). ``goals`` and
+``levels`` pass in this whole run, so the die area (193,083 um2) is judged
+against its goal for the first time.
+
+The README's figures for the top of 96f8752 after the ECO of 657a9ae,
+measured in split runs and the project's own targets, are compared with
+this run in the next table.
+
+==================================  ==========================  ==========================
+Figure                              Top of 96f8752, split runs  Release 1.0
+==================================  ==========================  ==========================
+Partition sign-off                  SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+Top setup slack, SS                 +2.2 ps                     +2.2 ps
+Top hold slack, FF                  +3.9 ps                     +3.9 ps
+Top slew at SS                      321.9 ps, 1 pin             321.9 ps, 1 pin
+Top DRC                             14,366 M4.W.3               14,366 M4.W.3
+Top power at TT                     338.5 mW                    338.5 mW
+Top IR, worst of three rails        1.11%                       1.11%
+Top mutants, all / control          29 of 30, 17 of 20          29 of 30, 17 of 20
+Top coverage, lines / branches      99.66% / 99.51%             99.66% / 99.51%
+Top cell area                       5,691.8 um2                 5,691.8 um2
+Top wire                            638,374 um                  638,374 um
+Flat timing, setup / hold           +3.7 / +3.9 ps, 8 of 8      +3.7 / +3.9 ps, 8 of 8
+Flat, top to partition, SS          +28.5 ps                    +28.5 ps
+Scan flush of 7 top chains          42,794 stages, 0 wrong      42,794 stages, 0 wrong
+Power cycle, final netlist          7,992 cycles, 0 errors      7,992 cycles, 0 errors
+BIST over AXI4-Lite                 11,220 cycles, 0 errors     11,220 cycles, 0 errors
+Broadcast copy flops                766 of 766                  766 of 766
+IR maps at 1.25x, VDD_PRACH         11.6 mV                     11.6 mV
+SLVT share of the top               6.68%                       6.68%
+==================================  ==========================  ==========================
+
+After the run, ``signoff run --record`` on the same top, with size,
+exceptions, power, routing, slack, parasitics, placement, constrained and
+bench (594 s), wrote its figures into ``runs/signoff.csv``: setup +2.2 ps,
+hold +3.9 ps, 338.466 mW, 5,691.8 um2 of cells and 638,374 um of wire in
+place of the figures of the top of 9b711d4. A run of the same checks with
+``record`` then passed it, 15 of 15 items (770 s). That run reads the
+figures that it compares from the same layout, so it shows only that the
+file holds them.
+
+Every figure is the same. Release 1.0 is this build of 9de404e. It is not
+signed off: the top keeps the slew pin, the DRC row of ``signoff`` and the
+stale recorded setup figure open, and the open items of the README stand.
+``signoff run --release`` was not run, since those items are open.

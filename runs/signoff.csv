@@ -14,16 +14,16 @@ prach_corr,synth_cells,42145
 prach_corr,timed_endpoints,39318
 prach_corr,wire_length_um,180148
 prach_top,bench_occasion_cycles,13312
-prach_top,cell_area_um2,5699.47
+prach_top,cell_area_um2,5691.8
 prach_top,core_area_um2,183053
 prach_top,die_area_um2,193083
 prach_top,excepted_endpoints,9538
 prach_top,exceptions,10
-prach_top,hold_slack_ns,0.000699
+prach_top,hold_slack_ns,0.003936
 prach_top,max_delays_ns,7.823
 prach_top,period_ns,0.941
-prach_top,power_mw,338.518
-prach_top,setup_slack_ns,-0.030001
+prach_top,power_mw,338.466
+prach_top,setup_slack_ns,0.002216
 prach_top,synth_cells,30306
 prach_top,timed_endpoints,57386
-prach_top,wire_length_um,638771
+prach_top,wire_length_um,638374
