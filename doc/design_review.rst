@@ -525,7 +525,8 @@ medium, and one of the documents alone is low.
        on the flow's routed database, which sign-off's routing and DRC
        checks pass, stops on DRT-1231 at an untouched pin and rips up nets
        near the markers, 122 violations after one round for three rerouted
-       nets.
+       nets; after two rounds its check found 11 markers beyond the 576,
+       two of them M4 shorts beside the driver.
      - Open. The buffering ECO stays out of the flow. The repair belongs
        before detailed route, on nets whose routed wire resistance sets the
        slew, and needs a new top build.

@@ -39,12 +39,18 @@ resistance-capacitance product. The global router ran incrementally on the
 two changed nets, and the detailed router was started on the routed
 database with the fill taken out.
 
-The detailed router did not finish in any of the four trials. Each stopped
+The detailed router did not route clean in any of the five trials. Each stopped
 at 40% of its first round with DRT-1231 on ``u_report.entry[9][24]``'s
 scan enable pin, 57 um from the buffer, on a net (``net13404``, 21 pins)
 that the ECO did not touch. That net then lost its wire as well and the
 route started again, as the tool notes advise. The second start ended its
-first round with 122 violations for three rerouted nets.
+first round with 122 violations for three rerouted nets. The fifth trial
+was judged against the router's own check of the database before the
+edits: after two rounds it left 47 violations, and its check found 587
+markers, 11 of them not in that baseline. Those 11 lie on or beside the
+changed nets: two shorts on M4 at y = 142.03 um, 7 and 15 um from the
+driver, five cut spacings on V3, V5 and V6 along the new wires, and
+end-of-line keep-outs on M2 at ``_48936_/A2``.
 
 The cause is in the router's view of the routed database, not in the new
 nets. A fresh router session reading the flow's own routed database
@@ -80,7 +86,8 @@ Trial                                          Result
 buffer, fill beside it out, no retry           stopped at DRT-1231, 40% of the first round
 same, with the retry                           second start at 31 violations at 30%, stopped
 all fill out, with the retry                   122 violations after the second start's round
-all fill out, one round, marker baseline       baseline 576, second start stopped at 40%
+all fill out, two rounds, marker baseline      baseline 576, second start stopped at 40%
+the same, run again                            587 markers, 11 added, 2 of them M4 shorts
 =============================================  ==================================================
 
 The second trial was stopped once the fill was suspected. The third and
@@ -98,8 +105,9 @@ The slew of ``_48838_/A`` therefore stays at 321.9 ps (pending row
 - The 576 markers were counted by type and layer; their shapes were not
   traced to the router's patches or vias, and it was not tried whether a
   route in the first session, before the database is written, avoids them.
-- The last trial's criterion (no marker beyond the session's own baseline
-  after one round) was not reached.
+- The fifth trial's criterion (no marker beyond the session's own baseline)
+  was not met; the 11 added markers were not traced further, and more
+  rounds were not tried.
 - A repair before detailed route (a larger slew margin at global route on
   nets whose wire resistance sets the slew) needs a new top build and was
   not run.
