@@ -136,3 +136,37 @@ a clone of 0853c44 whose bench and scripts are unchanged since. Both pass::
 
 The stuck-bit and rail variants of section 3 were not repeated on this
 netlist.
+
+8 Release 1.0
+-------------
+
+Both runs passed again as steps of release 1.0's ``make signoff`` (clean
+checkout of 9de404e, ``runs/release.rst`` section 5), each on a core and
+in a work folder of its own, on the final netlists of that build, whose
+top equals the top of section 7::
+
+    power-cycle-sim: cycles 7992, checks 82505, errors 0, power-up seed 1
+    power-cycle-sim: NETLIST SIM PASS, 2303 s
+    bist-final-sim: cycles 11220, checks 112098, errors 0, power-up seed 1
+    bist-final-sim: NETLIST SIM PASS, 3004 s
+
+The rail and stuck-bit variants of section 3 were then run on the same
+netlists. With ``NETSIM_PLUSARGS=+rail_off_early`` the power cycle failed
+as it must::
+
+    ERROR [orderly: power-down] cycle 1118: scan_out (rail off) unknown: ...XX
+    ERROR [orderly: power-down] cycle 1118: s_tone_tready high while the rail is off
+    cycles 1186, checks 12146, errors 200, power-up seed 1
+    NETLIST SIM FAIL
+
+With the two-port 64 x 64 model's read data bit 17 stuck at one, in a copy
+of the models (``NETSIM_MODELS``, the read line ORed with ``64'h20000``),
+BIST failed as it must::
+
+    ERROR [bist] cycle 11196: STATUS after BIST: expected a0, got e0
+    ERROR [bist] cycle 11204: register 014: expected 0000ff00 (mask ffffffff), got 0000ffff
+    cycles 11220, checks 112098, errors 2, power-up seed 1
+    NETLIST SIM FAIL
+
+The model copy is not in the repository. The stuck-bit power cycle of
+section 3 was not repeated on these netlists.

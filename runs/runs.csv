@@ -79,3 +79,4 @@ prach_corr make signoff steps (release 1.0; clean checkout of 9de404e),9de404e,8
 prach_top sign-off (release 1.0; clean checkout of 9de404e; make signoff),9de404e,2.2,,3.9,,14366,5691.8,SIGNOFF FAIL 27 passed; record failed on the setup figure against the recorded -30.0; drc and electrical open; final netlist equal to the top of 96f8752 after the ECO of 657a9ae
 prach_top make signoff top checks (release 1.0; clean checkout of 9de404e),9de404e,3.7,0.0,3.9,,,,eco-top 6256 s; flat timing 8 of 8; scan nested copies check-upf mutant proofs pass; power cycle 2303 s and BIST 3004 s pass; ir-maps layout-figures pass; whole run 3 h 16 min
 prach_top ECO slew buffer trials (build of 96f8752; ECO of 657a9ae),9de404e,,,,,,,5 trials with a session script outside the repository; DRT-1231 at an untouched pin in each; 122 violations after one round; router check finds 576 markers on the flow's routed database; after two rounds 587 with 11 added incl. 2 M4 shorts; no clean route
+prach_top netlist simulation variants (release 1.0 netlists; clean checkout of 9de404e),9de404e,,,,,,,+rail_off_early power cycle fails at cycle 1118 with 200 errors; BIST with read bit 17 of the 64x64 two-port model stuck at one fails on STATUS e0 and register 014
