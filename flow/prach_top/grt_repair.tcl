@@ -9,25 +9,33 @@
 
 source $::env(COMMON_FLOW)/stage_report.tcl
 
+# One repair on the estimate, legalized and routed again
+proc grt_repair_step {repair congestion_report} {
+    estimate_parasitics -global_routing
+    $repair
+    global_route -start_incremental
+    detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
+    global_route -end_incremental \
+        -congestion_report_file $::env(REPORTS_DIR)/$congestion_report.rpt
+}
+
 # Slew, capacitance and fanout
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+grt_repair_step repair_design_helper congestion_post_repair_design
 
 # Setup and hold
 # With grt_rc.tcl the estimate still reads the worst setup endpoints up to
 # 19 ps better than extraction (90th percentile), so repair here keeps 25 ps
 # of slack.
 set ::env(SETUP_SLACK_MARGIN) 25
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
-global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+grt_repair_step repair_timing_helper congestion_post_repair_timing
+
+# Slew and capacitance, second pass
+# Timing repair and its incremental routes come after the first pass and
+# leave nets over its margin: on the top of 9de404e 53 of them at the end of
+# this stage, _48838_/A at 287.8 ps against the 256 ps target, which came
+# out at 321.9 ps once extracted. A second pass buffers them before the
+# detailed router sees the nets.
+grt_repair_step repair_design_helper congestion_post_repair_slew
 
 # Isolation cells
 source $::env(TOP_FLOW)/clamp_cells.tcl
