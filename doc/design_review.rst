@@ -527,10 +527,16 @@ medium, and one of the documents alone is low.
        near the markers, 122 violations after one round for three rerouted
        nets; after two rounds its check found 11 markers beyond the 576,
        two of them M4 shorts beside the driver.
-     - Open. The buffering ECO stays out of the flow. The repair belongs
-       before detailed route, on nets whose routed wire resistance sets the
-       slew, and needs a new top build.
-     - run record *Slew buffer and incremental route on the routed top*
+     - Closed. The pin was already 287.8 ps on the global route estimate
+       at the end of that stage, over the 256 ps target of its repair:
+       timing repair and its incremental routes follow the slew repair and
+       nothing repaired slew after them. ``grt_repair.tcl`` runs the slew
+       and capacitance repair again after timing repair (b41c87c); it
+       repaired 53 nets with 21 buffers, one of them splitting this
+       net, and the pin reads 84.3 ps at SS once extracted. The
+       buffering ECO stays out of the flow.
+     - run records *Slew buffer and incremental route on the routed top*
+       and *Second slew pass at the top's global route*
 
 3.1 Review of the tone broadcast change
 ---------------------------------------

@@ -38,24 +38,23 @@ cycles. ``prach_pwr_good`` is asynchronous.
 --------------------
 
 Each partition's clock tree, from its ``clk`` pin to its registers, has the
-mean insertion delay of the next table. The figures are those of the
-sign-off run of the routed partition, ``signoff run signoff/prach_corr.toml
--j 8 --record`` on the layout of fb13838, which was repeated on the same
-layout with the RTL of afb405b and gave the same figures (run record
-*prach_corr sign-off*). The top's tree reaches each partition's ``clk`` pin
-earlier than the top's own registers by this delay at every corner
-(*Ulexite-PRACH specification*, section 7.1). The next table also gives the
-mean arrival at the top's registers from the top's ``clk`` pin, which is the
-latency that the chip's clock tree sees at ``prach_top``. It was measured on
-the routed top (run record *Layout figures and static IR maps*), which is
-not signed off, so it is an estimate until the top's sign-off run passes.
+mean insertion delay of the next table. The top's tree reaches each
+partition's ``clk`` pin earlier than the top's own registers by this delay
+at every corner (*Ulexite-PRACH specification*, section 7.1). The next
+table also gives the mean arrival at the top's registers from the top's
+``clk`` pin, which is the latency that the chip's clock tree sees at
+``prach_top``. Both columns are the layout figures of release 1.1, from
+``make layout-figures`` in its ``make signoff`` run, one corner a session
+(run record *Release build from a clean checkout*, section 6). The partition
+is signed off. The top is not, so its column is that of its latest build
+rather than of a signed-off layout.
 
 ======  ====================================  ==============================
 Corner  Partition ``clk`` pin to registers    Top ``clk`` pin to registers
 ======  ====================================  ==============================
-SS      193.8 ps                              508.8 ps
-TT      143.3 ps                              390.5 ps
-FF      115.4 ps                              324.9 ps
+SS      194.6 ps                              508.2 ps
+TT      143.9 ps                              388.8 ps
+FF      115.8 ps                              322.6 ps
 ======  ====================================  ==============================
 
 The partition's timing views (section 8) carry its insertion delay as

@@ -43,3 +43,55 @@ the ECO of 657a9ae would give on a fresh build: the clone linked layouts
 built earlier. The pin tables were generated into the build folder and are
 not committed; the integration notes include them from there. No tool
 outside the target read the views.
+
+4 Release 1.0
+-------------
+
+``make handoff`` then ran on release 1.0's own databases, in the clean
+clone of 9de404e that built them (``runs/release.rst`` section 5), on one
+core, in 31 minutes. Release 1.0's final netlists equal those the first run
+read, and every figure of section 2 came out the same, as the next table
+shows.
+
+==========================  ===========================================================
+Check                       Result
+==========================  ===========================================================
+partition views             206 pins, 167.346 x 112.32 um, 48 delay arcs a corner
+partition SDC by mode       func, shift, capture and mbist each stand alone, 0 failed
+partition GDS               185 cells
+top views                   783 pins, 715.122 x 270 um, 381 delay arcs a corner
+top SDC by mode             func, shift, capture and mbist each stand alone, 0 failed
+top GDS                     268 cells, 8 placements of the partition as its own GDS
+UPF against the netlists    2,357 checks, 0 failed
+==========================  ===========================================================
+
+Timed on its own SDC and SPEF, the top's func mode again reads +2.857 ps
+of setup at SS and +3.936 ps of hold at FF. The views are built from a
+clean checkout here for the first time; no tool outside the target read
+them.
+
+5 Release 1.1
+-------------
+
+``make handoff`` ran once more on release 1.1's databases, in the clean
+clone of b41c87c that built them (``runs/release.rst`` section 6), on one
+core, in 38 minutes, beside the last steps of that clone's ``make
+signoff``. Every check of the target passed, as the next table shows.
+
+==========================  ===========================================================
+Check                       Result
+==========================  ===========================================================
+partition views             206 pins, 167.346 x 112.32 um, 48 delay arcs a corner
+partition SDC by mode       func, shift, capture and mbist each stand alone, 0 failed
+partition GDS               185 cells
+top views                   783 pins, 715.122 x 270 um, 381 delay arcs a corner
+top SDC by mode             func, shift, capture and mbist each stand alone, 0 failed
+top GDS                     268 cells, 8 placements of the partition as its own GDS
+UPF against the netlists    2,357 checks, 0 failed
+==========================  ===========================================================
+
+Timed on its own SDC and SPEF, the top's func mode reads +2.777 ps of
+setup at SS and +3.021 ps of hold at FF, against +2.5 ps and +3.0 ps in
+sign-off. The UPF check read 133,394 instances of the final top. The pin
+tables of both levels equal those of release 1.0 line for line. No tool
+outside the target read the views.

@@ -240,3 +240,94 @@ Every figure is the same. Release 1.0 is this build of 9de404e. It is not
 signed off: the top keeps the slew pin, the DRC row of ``signoff`` and the
 stale recorded setup figure open, and the open items of the README stand.
 ``signoff run --release`` was not run, since those items are open.
+
+6 Release 1.1
+-------------
+
+A clean clone of b41c87c, which adds the second slew pass at the top's
+global route (run record *Second slew pass at the top's global route*),
+ran ``make signoff`` in a folder beside the working tree with an empty
+build folder, from 23:32 of the session of 2026-12-27 to 03:30 of the next
+day. A trial of the same top flow (from the clock tree of the top of
+96f8752) and the CI of the same commit ran beside it in its first hours. Its steps are listed in the next table, from
+``build/signoff/summary.txt``, in the order they ended.
+
+====================  ======  ========
+Step                  Result  Time (s)
+====================  ======  ========
+``views-corr``        PASS    2,342
+``signoff-corr``      PASS    2,035
+``scan-final-corr``   PASS    230
+``xcheck``            PASS    3
+``eco-top``           PASS    7,841
+``scan-final-top``    PASS    700
+``nested-final-top``  PASS    515
+``copies-final-top``  PASS    399
+``check-upf``         PASS    1
+``mutant-proofs``     PASS    321
+``flat-timing``       PASS    2,023
+``power-cycle-sim``   PASS    2,284
+``signoff-top``       PASS    3,370
+``bist-final-sim``    PASS    3,375
+``ir-maps``           PASS    462
+``layout-figures``    PASS    246
+====================  ======  ========
+
+The whole run took 3 h 58 min, and all 16 steps pass. The partition's
+synthesis netlist, final netlist and slow view again equal those of the
+partition build of record byte for byte, and its sign-off run ends in
+SIGNOFF PASS with 29 checks. The top's final netlist before the ECO and
+after it, and both swap lists, equal those of the trial byte for byte.
+Detailed route gave 638,388 um with no violation, and the ECO chose 9
+setup and 39 late swaps.
+
+The top's sign-off run ends::
+
+    SIGNOFF OPEN prach_top (not signed off): 29 passed; open: drc;
+    not applicable: frozen, antenna, rebuilt, faults
+
+``signoff-top`` counts as passed in the summary because an open verdict
+exits with 0; the top is not signed off. ``drc`` is the one open check,
+on 14,366 markers of M4.W.3 (pending row ``prach_top:drc``, reason
+``tool:``), read in 3,064 s on 389 of the die's 1,944 windows. The slew
+pin of release 1.0 is gone: ``electrical`` passes 25 of 25 items, the
+worst slew at SS being 309.1 ps at ``m_rpt_tdata[52]``. ``record`` passes
+16 of 16 items against the figures of release 1.0 in ``runs/signoff.csv``,
+so a whole run has now judged them.
+
+The figures of release 1.0 and release 1.1 are compared in the next
+table.
+
+==================================  ==========================  ==========================
+Figure                              Release 1.0                 Release 1.1
+==================================  ==========================  ==========================
+Partition sign-off                  SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+Top sign-off                        FAIL, 27 passed             OPEN, 29 passed, ``drc``
+Top setup slack, SS                 +2.2 ps                     +2.5 ps
+Top hold slack, FF                  +3.9 ps                     +3.0 ps
+Top slew at SS                      321.9 ps, 1 pin over        309.1 ps, 0 pins over
+Top DRC                             14,366 M4.W.3               14,366 M4.W.3
+Top power at TT                     338.5 mW                    338.5 mW
+Top IR, worst of three rails        1.11%                       1.11%
+Top mutants, all / control          29 of 30, 17 of 20          29 of 30, 17 of 20
+Top coverage, lines / branches      99.66% / 99.51%             99.66% / 99.51%
+Top cell area                       5,691.8 um2                 5,697.3 um2
+Top wire                            638,374 um                  638,388 um
+Flat timing, setup / hold           +3.7 / +3.9 ps, 8 of 8      +1.6 / +3.0 ps, 8 of 8
+Flat, top to partition, SS          +28.5 ps                    +28.3 ps
+Scan flush of 7 top chains          42,794 stages, 0 wrong      42,794 stages, 0 wrong
+Power cycle, final netlist          7,992 cycles, 0 errors      7,992 cycles, 0 errors
+BIST over AXI4-Lite                 11,220 cycles, 0 errors     11,220 cycles, 0 errors
+Broadcast copy flops                766 of 766                  766 of 766
+IR maps at 1.25x, VDD_PRACH         11.6 mV                     11.6 mV
+SLVT share of the top               6.68%                       6.65%
+==================================  ==========================  ==========================
+
+Its layout figures, one corner a session, put the mean clock arrival at
+the partition's registers 194.6, 143.9 and 115.8 ps after its ``clk`` pin
+at SS, TT and FF, and at the top's registers 508.2, 388.8 and 322.6 ps
+after the top's.
+
+Release 1.1 is this build of b41c87c. It is not signed off: ``drc`` of
+the top stays open on its ``tool:`` row, and ``signoff run --release``
+was not run, since that item is open.
