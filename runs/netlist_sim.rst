@@ -170,3 +170,36 @@ BIST failed as it must::
 
 The model copy is not in the repository. The stuck-bit power cycle of
 section 3 was not repeated on these netlists.
+
+9 Release 1.1
+-------------
+
+Both runs passed again as steps of release 1.1's ``make signoff`` (clean
+checkout of b41c87c, ``runs/release.rst`` section 6), on the final
+netlists of that build, whose top carries the second slew pass::
+
+    power-cycle-sim: cycles 7992, checks 82505, errors 0, power-up seed 1
+    power-cycle-sim: NETLIST SIM PASS, 2284 s
+    bist-final-sim: cycles 11220, checks 112098, errors 0, power-up seed 1
+    bist-final-sim: NETLIST SIM PASS, 3375 s
+
+The rail and stuck-bit variants of section 8 were then run on the same
+netlists, in the same clone, each in a work folder of its own. With
+``NETSIM_PLUSARGS=+rail_off_early`` the power cycle failed as it must, in
+383 s::
+
+    ERROR [orderly: power-down] cycle 1118: scan_out (rail off) unknown: ...XX
+    ERROR [orderly: power-down] cycle 1118: s_tone_tready high while the rail is off
+    cycles 1186, checks 12146, errors 200, power-up seed 1
+    NETLIST SIM FAIL
+
+With the two-port 64 x 64 model's read data bit 17 stuck at one (the model
+copy of section 8, named by ``NETSIM_MODELS``), BIST failed as it must, in
+3,849 s::
+
+    ERROR [bist] cycle 11196: STATUS after BIST: expected a0, got e0
+    ERROR [bist] cycle 11204: register 014: expected 0000ff00 (mask ffffffff), got 0000ffff
+    cycles 11220, checks 112098, errors 2, power-up seed 1
+    NETLIST SIM FAIL
+
+The stuck-bit power cycle of section 3 was not repeated on these netlists.
