@@ -81,7 +81,7 @@ prach_top make signoff top checks (release 1.0; clean checkout of 9de404e),9de40
 prach_top ECO slew buffer trials (build of 96f8752; ECO of 657a9ae),9de404e,,,,,,,5 trials with a session script outside the repository; DRT-1231 at an untouched pin in each; 122 violations after one round; router check finds 576 markers on the flow's routed database; after two rounds 587 with 11 added incl. 2 M4 shorts; no clean route
 prach_top netlist simulation variants (release 1.0 netlists; clean checkout of 9de404e),9de404e,,,,,,,+rail_off_early power cycle fails at cycle 1118 with 200 errors; BIST with read bit 17 of the 64x64 two-port model stuck at one fails on STATUS e0 and register 014
 prach_top handoff (release 1.0; clean checkout of 9de404e),9de404e,,,,,,,every handoff check passes; UPF 2357 checks; 783 top pins and 381 arcs a corner; func +2.857 ps SS setup and +3.936 ps FF hold; 31 min on one core
-prach_top second slew pass trial (clock tree of 96f8752; flow of b41c87c),b41c87c,2.5,,3.0,0,,5697.3,signoff --only electrical and slack pass; worst slew 309.1 ps at m_rpt_tdata[52]; _48838_/A 84.3 ps; 21 buffers in 53 nets at global route; 9 + 39 ECO swaps
+prach_top second slew pass trial (clock tree of 96f8752; flow of b41c87c),b41c87c,2.5,,3.0,0,,,signoff --only electrical and slack pass; worst slew 309.1 ps at m_rpt_tdata[52]; _48838_/A 84.3 ps; 21 buffers in 53 nets at global route; 9 + 39 ECO swaps
 release 1.1 make signoff (clean checkout of b41c87c),b41c87c,2.5,,3.0,0,14366,5697.3,16 of 16 steps pass in 3 h 58 min; partition SIGNOFF PASS 29; top SIGNOFF OPEN 29 passed open drc (tool row); record 16 of 16; flat +1.6/+3.0 ps 8 of 8; 338.5 mW
 prach_top handoff (release 1.1; clean checkout of b41c87c),b41c87c,,,,,,,every handoff check passes; UPF 2357 checks; 783 top pins and 381 arcs a corner; func +2.777 ps SS setup and +3.021 ps FF hold; pin tables equal to release 1.0; 38 min on one core
 prach_top netlist simulation variants (release 1.1 netlists; clean checkout of b41c87c),b41c87c,,,,,,,+rail_off_early power cycle fails at cycle 1118 with 200 errors (383 s); BIST with read bit 17 of the 64x64 two-port model stuck at one fails on STATUS e0 and register 014
