@@ -84,6 +84,7 @@ export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 
 export PDN_TCL              = $(CORR_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(CORR_FLOW)/memory_pads.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
