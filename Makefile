@@ -77,8 +77,10 @@ PROOF_RUN   = taskset -c $(PROOF_CPUS)
 ACCUM_TASKS       = write_now slot_reset write_data
 PROFILE_SUM_TASKS = column_0 column_1 column_2 column_3 column_free
 CORR_TAGS_TASKS   = shared parity_free
+ISOLATION_TASKS   = eight nine
+RESET_SYNC_TASKS  = valid chain_0
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs mutant-proof-reset-sync
 
 mutant-proofs:
 	mkdir -p $(PROOF_DIR)
@@ -96,7 +98,24 @@ mutant-proofs:
 	done
 	$(PROOF_RUN) yosys -q -l $(PROOF_DIR)/fanout_mutants.log scripts/mutant_proofs/fanout_mutants.ys > /dev/null 2>&1 \
 	    || { tail -20 $(PROOF_DIR)/fanout_mutants.log; exit 1; }
+	for task in $(ISOLATION_TASKS); do \
+	    $(PROOF_RUN) sby -f -d $(PROOF_DIR)/reset_window_$$task scripts/mutant_proofs/reset_sync_window.sby $$task > /dev/null \
+	        || { tail -20 $(PROOF_DIR)/reset_window_$$task/logfile.txt; exit 1; }; \
+	done
+	$(PROOF_RUN) yosys -q -l $(PROOF_DIR)/reset_sync_inputs.log scripts/mutant_proofs/reset_sync_inputs.ys > /dev/null 2>&1 \
+	    || { tail -20 $(PROOF_DIR)/reset_sync_inputs.log; exit 1; }
 	@echo "mutant proofs PASS"
+
+# Mutant 24 of the top at the partition's clamped outputs. Its proof ends
+# undecided at the 900 s time-out, so the target stands outside CI and make
+# signoff as an open item.
+mutant-proof-reset-sync:
+	mkdir -p $(PROOF_DIR)
+	for task in $(RESET_SYNC_TASKS); do \
+	    $(PROOF_RUN) sby -f -d $(PROOF_DIR)/reset_sync_$$task scripts/mutant_proofs/reset_sync_mutant.sby $$task > /dev/null \
+	        || { tail -20 $(PROOF_DIR)/reset_sync_$$task/logfile.txt; exit 1; }; \
+	done
+	@echo "mutant 24 proof PASS"
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
