@@ -385,22 +385,24 @@ medium, and one of the documents alone is low.
        inside a memory footprint. The kit memories have no GDS. The
        partition's run fills them with their LEF pins, where the pads merge
        into the supply strips, and the top's run reads them empty.
-     - Open, a limit of the sign-off command. Writing the memories' LEF
-       pins into the top's stream cleared M4.W.3, but sign-off then found
-       the partition cell not drawn as in its library, and M4.S.2 at 634
-       places where the kit LEF puts signal pins 24 nm from the supply
-       strips against 40 nm. ``scripts/nested_black_box_check.py`` checks
-       that the partition cell in the top's GDS equals the signed-off
-       partition GDS on every metal and cut layer, that its memories are
-       empty, and that the top draws nothing below M6 over a memory.
-     - drc-only sign-off runs of the top, ``signoff/pending``. The memory
-       macros of both configurations now name the kit LEF, which a black
-       box needs; the partition's run then passed drc, lvs and macros, and
-       a drc-only run of the top of d612e7e still found the 14,952
-       markers. Drawing the LEF pins into the partition's own GDS failed
-       the partition's drc (46 M4.S.2 in 41 windows). The item stands as a
-       limit of the sign-off command, and ``make nested-black-box-top``
-       stands in for it.
+     - Closed. Writing the memories' LEF pins into the top's stream
+       cleared M4.W.3, but sign-off then found the partition cell not drawn
+       as in its library, and drawing them into the partition's own GDS
+       failed the partition's drc (46 M4.S.2, where the kit LEF puts signal
+       pins 24 nm from the supply strips). The rule forbids a vertical M4
+       width that is an even multiple of 24 nm, and the pads took the whole
+       96 nm height of the bar. ``memory_pads.tcl`` (5967fe2) runs after
+       pdngen and gives each of the partition's 8,855 power vias over a
+       memory a 72 nm pad inside its bar, one cut on the centre line where
+       two no longer fit. The pads are then legal whether the memory is
+       read empty or as its LEF pins. The partition's netlists, extraction
+       and timing views did not change, and its ``ir`` still reads 0.251%.
+       ``make nested-final-top`` keeps checking the partition cell in the
+       top's GDS.
+     - run record *Memory supply pads without the memories' layout*;
+       release 1.2 (run record *Release build from a clean checkout*,
+       section 7), whose top ``drc`` passes with no marker on the 389
+       windows of 1,944 that the deck ran on
    * - LR-10
      - medium
      - Repair sized clamp gates up or swapped their threshold voltage, and

@@ -43,11 +43,10 @@ partition's ``clk`` pin earlier than the top's own registers by this delay
 at every corner (*Ulexite-PRACH specification*, section 7.1). The next
 table also gives the mean arrival at the top's registers from the top's
 ``clk`` pin, which is the latency that the chip's clock tree sees at
-``prach_top``. Both columns are the layout figures of release 1.1, from
+``prach_top``. Both columns are the layout figures of release 1.2, from
 ``make layout-figures`` in its ``make signoff`` run, one corner a session
-(run record *Release build from a clean checkout*, section 6). The partition
-is signed off. The top is not, so its column is that of its latest build
-rather than of a signed-off layout.
+(run record *Release build from a clean checkout*, section 7), in which
+both levels are signed off.
 
 ======  ====================================  ==============================
 Corner  Partition ``clk`` pin to registers    Top ``clk`` pin to registers
@@ -348,8 +347,8 @@ Target                 Views written
                        ``build/signoff/summary.txt``
 =====================  =========================================================
 
-The UPF is kept as source in ``upf/`` and is not generated. The top is not
-signed off, and its open items stand in ``signoff/pending``.
+The UPF is kept as source in ``upf/`` and is not generated. Both levels are
+signed off in release 1.2, and ``signoff/pending`` is empty.
 
 9 Hand-off views
 ================

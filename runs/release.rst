@@ -331,3 +331,102 @@ after the top's.
 Release 1.1 is this build of b41c87c. It is not signed off: ``drc`` of
 the top stays open on its ``tool:`` row, and ``signoff run --release``
 was not run, since that item is open.
+
+7 Release 1.2
+-------------
+
+A clean clone of 5967fe2, which gives the partition's memory supply vias
+M4 pads of 72 nm (run record *Memory supply pads without the memories'
+layout*), ran ``make signoff`` in a folder beside the working tree with an
+empty build folder, from 05:33 to 10:16 of the session of 2026-12-28. The
+CI of 5967fe2 and of 14d2241, an M4 rule run of the kit's deck and two
+proof runs shared the machine with it in its first three hours, and a
+``signoff run --release`` of the partition ran beside the top's flow. Its
+steps are listed in the next table, from ``build/signoff/summary.txt``,
+in the order they ended.
+
+====================  ======  ========
+Step                  Result  Time (s)
+====================  ======  ========
+``views-corr``        PASS    3,179
+``signoff-corr``      PASS    1,371
+``scan-final-corr``   PASS    213
+``xcheck``            PASS    2
+``eco-top``           PASS    9,525
+``scan-final-top``    PASS    782
+``nested-final-top``  PASS    644
+``copies-final-top``  PASS    441
+``check-upf``         PASS    2
+``flat-timing``       PASS    2,158
+``mutant-proofs``     PASS    294
+``power-cycle-sim``   PASS    2,517
+``signoff-top``       PASS    3,590
+``bist-final-sim``    PASS    3,762
+``ir-maps``           PASS    488
+``layout-figures``    PASS    218
+====================  ======  ========
+
+The whole run took 4 h 43 min, and all 16 steps pass. The partition's
+memory pad hook reported 8,855 vias changed. Its synthesis netlist, final
+netlist, LEF and three Liberty views equal release 1.1's byte for byte;
+its extraction differs only in the date of its header, and its GDS in the
+two via cells. The top's final netlists before and after the ECO and both
+swap lists equal release 1.1's byte for byte.
+
+Both sign-off runs end in a pass::
+
+    SIGNOFF PASS prach_corr: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The top's ``drc`` passed its three items in 3,257 s::
+
+    deck    ran 258 rules; markers in .../prach_top/drc/violations.txt
+    note: the deck ran on 389 of the die's 1944 windows; --seed draws others
+    note: 1031913 markers lie in 19 rules that stock blocks break too, and
+          are not judged
+
+``signoff run signoff/prach_corr.toml --release`` on the same partition
+build, with its own output folder, ended in SIGNOFF PASS with 29 checks in
+1,774 s. At a release the partition-alone bench does not count, and
+``mutants`` read 30 of 30 and 18 of 20 control mutants (survivors 96 and
+102). ``signoff run --release`` of the top was not run.
+
+The figures of release 1.1 and release 1.2 are compared in the next
+table.
+
+==================================  ==========================  ==========================
+Figure                              Release 1.1                 Release 1.2
+==================================  ==========================  ==========================
+Partition sign-off                  SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+Partition ``--release``             not run                     SIGNOFF PASS, 29 checks
+Partition static IR                 0.251%                      0.251%
+Top sign-off                        OPEN, 29 passed, ``drc``    SIGNOFF PASS, 30 checks
+Top DRC                             14,366 M4.W.3               none
+Top setup slack, SS                 +2.5 ps                     +2.5 ps
+Top hold slack, FF                  +3.0 ps                     +3.0 ps
+Top slew at SS                      309.1 ps, 0 pins over       309.1 ps, 0 pins over
+Top power at TT                     338.5 mW                    338.5 mW
+Top IR, worst of three rails        1.11%                       1.11%
+Top mutants, all / control          29 of 30, 17 of 20          29 of 30, 17 of 20
+Top cell area                       5,697.3 um2                 5,697.3 um2
+Top wire                            638,388 um                  638,388 um
+Flat timing, setup / hold           +1.6 / +3.0 ps, 8 of 8      +1.6 / +3.0 ps, 8 of 8
+Flat, top to partition, SS          +28.3 ps                    +28.3 ps
+Scan flush of 7 top chains          42,794 stages, 0 wrong      42,794 stages, 0 wrong
+Power cycle, final netlist          7,992 cycles, 0 errors      7,992 cycles, 0 errors
+BIST over AXI4-Lite                 11,220 cycles, 0 errors     11,220 cycles, 0 errors
+Broadcast copy flops                766 of 766                  766 of 766
+IR maps at 1.25x, VDD_PRACH         11.6 mV                     11.6 mV
+SLVT share of the top               6.65%                       6.65%
+==================================  ==========================  ==========================
+
+The layout figures put the mean clock arrival at the partition's
+registers at 194.6, 143.9 and 115.8 ps and at the top's at 508.2, 388.8
+and 322.6 ps, at SS, TT and FF, as in release 1.1.
+
+Release 1.2 is this build of 5967fe2, and both levels are signed off.
+Not run on it: ``make handoff``, the netlist simulation variants of
+``runs/netlist_sim.rst`` section 9, ``signoff run --release`` of the top,
+and ``drc`` on the 1,555 windows that its deck did not draw.

@@ -85,3 +85,6 @@ prach_top second slew pass trial (clock tree of 96f8752; flow of b41c87c),b41c87
 release 1.1 make signoff (clean checkout of b41c87c),b41c87c,2.5,,3.0,0,14366,5697.3,16 of 16 steps pass in 3 h 58 min; partition SIGNOFF PASS 29; top SIGNOFF OPEN 29 passed open drc (tool row); record 16 of 16; flat +1.6/+3.0 ps 8 of 8; 338.5 mW
 prach_top handoff (release 1.1; clean checkout of b41c87c),b41c87c,,,,,,,every handoff check passes; UPF 2357 checks; 783 top pins and 381 arcs a corner; func +2.777 ps SS setup and +3.021 ps FF hold; pin tables equal to release 1.0; 38 min on one core
 prach_top netlist simulation variants (release 1.1 netlists; clean checkout of b41c87c),b41c87c,,,,,,,+rail_off_early power cycle fails at cycle 1118 with 200 errors (383 s); BIST with read bit 17 of the 64x64 two-port model stuck at one fails on STATUS e0 and register 014
+prach_corr memory supply pads (5967fe2; kit deck M4 V4 M5 rules on release 1.1 GDS),5967fe2,,,,,0,,8855 vias given 72 nm M4 pads; M4.W.3 gone from both via cells at partition and top; 7584 other hierarchical markers unchanged; own IR estimate worst memory 0.337 to 0.376 mV
+release 1.2 make signoff (clean checkout of 5967fe2),5967fe2,2.5,,3.0,0,0,5697.3,16 of 16 steps pass in 4 h 43 min; partition SIGNOFF PASS 29; top SIGNOFF PASS 30; drc 0 markers on 389 of 1944 windows; record 16 of 16; flat +1.6/+3.0 ps 8 of 8; 338.5 mW
+prach_corr signoff --release (release 1.2 build),5967fe2,8.9,,6.0,,0,5596.9,SIGNOFF PASS 29 checks in 1774 s; mutants 30 of 30 and control 18 of 20 without the partition-alone bench
