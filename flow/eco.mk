@@ -15,31 +15,37 @@ ECO_RUN   = taskset -c $(ECO_CPUS)
 # ----------------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------------
-# rtl/ and tb/ of the release are copied and every patch of the ECO applied
-# in name order. A hunk that needs fuzz or an offset fails like a rejected
-# one, since each patch is written against this release's files.
+# rtl/, tb/, constraints/ and flow/ of the release are copied and every
+# patch of the ECO applied in name order. Only files whose content changed
+# are written into the copy, so that the patched synthesis and what follows
+# it run again only on a real change. A hunk that needs fuzz or an offset
+# fails like a rejected one, since each patch is written against this
+# release's files.
 ECO_NAME    ?= rr03
 ECO_PATCHES ?= $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_TREE    ?= $(abspath $(BUILD))/eco/$(ECO_NAME)
 
 eco-rtl-corr:
 	@test -n "$(ECO_PATCHES)" || { echo "eco-rtl-corr: no patch in eco/$(ECO_NAME)"; exit 1; }
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	cp -r rtl tb $(ECO_TREE)/
+	rm -rf $(ECO_TREE).new
+	mkdir -p $(ECO_TREE).new
+	cp -r rtl tb constraints flow $(ECO_TREE).new/
 	@for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
 	    grep -q '^@@ ' $$patch || { echo "eco-rtl-corr: $$patch holds no hunk"; exit 1; }; \
-	    output=$$(patch -d $(ECO_TREE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
+	    output=$$(patch -d $(ECO_TREE).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch \
 	        < $$patch 2>&1); status=$$?; echo "$$output"; \
 	    if [ $$status -ne 0 ] || echo "$$output" | grep -q -i 'offset\|fuzz\|fail\|reject\|ignor\|skip'; then \
 	        echo "eco-rtl-corr: $$patch does not apply cleanly"; exit 1; \
 	    fi; \
 	    for file in $$(sed -n 's|^+++ b/||p' $$patch); do \
-	        ! cmp -s $$file $(ECO_TREE)/$$file || { echo "eco-rtl-corr: $$patch leaves $$file unchanged"; exit 1; }; \
+	        ! cmp -s $$file $(ECO_TREE).new/$$file || { echo "eco-rtl-corr: $$patch leaves $$file unchanged"; exit 1; }; \
 	    done; \
 	done
-	@find $(ECO_TREE) -name '*.rej' -o -name '*.orig' | grep . && { echo "eco-rtl-corr: rejected hunks"; exit 1; } || true
+	@find $(ECO_TREE).new -name '*.rej' -o -name '*.orig' | grep . && { echo "eco-rtl-corr: rejected hunks"; exit 1; } || true
+	mkdir -p $(ECO_TREE)
+	rsync -r --checksum --delete $(addprefix $(ECO_TREE).new/,rtl tb constraints flow) $(ECO_TREE)/
+	rm -rf $(ECO_TREE).new
 	@echo "eco-rtl-corr: $(words $(ECO_PATCHES)) patches applied in $(ECO_TREE)"
 
 # ----------------------------------------------------------------------------
@@ -118,3 +124,132 @@ eco-bench-corr: eco-rtl-corr
 	@test $$(grep -c ' PASS ' $(ECO_BENCH_DIR)/summary.txt) -eq $(words $(ECO_BENCH_RUNS)) \
 	    || { echo "eco-bench-corr: FAIL, $(words $(ECO_BENCH_RUNS)) runs expected to pass"; exit 1; }
 	@echo "eco-bench-corr: PASS, $(words $(ECO_BENCH_RUNS)) runs"
+
+# ----------------------------------------------------------------------------
+# Patched synthesis
+# ----------------------------------------------------------------------------
+# The partition's own synthesis, run on the patched copy with the release's
+# settings, since the copy holds flow/ and constraints/ too. Its netlist is
+# the ECO's files.synth.
+ECO_SYNTH       = $(ECO_TREE)/prach_corr
+ECO_SYNTH_CPUS ?= 0-7
+ECO_SYNTH_ORFS  = taskset -c $(ECO_SYNTH_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(ECO_TREE)/flow/prach_corr/config.mk \
+	WORK_HOME=$(ECO_SYNTH) \
+	RESULTS_DIR=$(ECO_SYNTH) \
+	LOG_DIR=$(ECO_SYNTH)/logs \
+	REPORTS_DIR=$(ECO_SYNTH)/reports \
+	OBJECTS_DIR=$(ECO_SYNTH)/objects \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(CORR_DONT_USE) SDF* *_ASAP7_75t_SL'
+
+.PHONY: eco-synth-corr eco-plan-corr eco-corr eco-views-corr
+
+eco-synth-corr: eco-rtl-corr
+	$(ECO_SYNTH_ORFS) synth
+
+# ----------------------------------------------------------------------------
+# Cone plan
+# ----------------------------------------------------------------------------
+# Every module whose netlist differs from the release's synthesis is
+# compared cone by cone. The plan is replaced only when its content
+# changes, so that a new comparison alone does not start the ECO again.
+ECO_PLAN      = $(ECO_TREE)/plan.json
+ECO_PLAN_CPUS ?= 8
+ECO_PLAN_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT, \
+                  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+                $(foreach vt,LVT RVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+eco-plan-corr: eco-synth-corr
+	$(MAKE) --no-print-directory $(ECO_TREE)/plan.done
+
+$(ECO_TREE)/plan.done: $(CORR_BUILD)/1_2_yosys.v $(ECO_SYNTH)/1_2_yosys.v scripts/eco/cone_plan.py
+	taskset -c $(ECO_PLAN_CPUS) $(PYTHON) scripts/eco/cone_plan.py --top prach_corr \
+	    --old $(CORR_BUILD)/1_2_yosys.v --new $(ECO_SYNTH)/1_2_yosys.v \
+	    $(addprefix --lib ,$(ECO_PLAN_LIBS)) --work $(ECO_TREE)/plan --plan $(ECO_PLAN).new
+	cmp -s $(ECO_PLAN).new $(ECO_PLAN) || mv $(ECO_PLAN).new $(ECO_PLAN)
+	rm -f $(ECO_PLAN).new
+	touch $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed partition
+# ----------------------------------------------------------------------------
+# The release's final database and SDC are the start. eco_cones.tcl writes
+# 5_route.odb of the ECO, and ORFS's final report and GDS steps follow as in
+# the release, so the ECO's 6_final files have the release's form.
+ECO_CORR_BUILD  = $(abspath $(BUILD))/prach_corr_eco
+ECO_CORR_CPUS    ?= 0-7
+ECO_CORR_THREADS ?= 8
+ECO_CORR_ORFS   = taskset -c $(ECO_CORR_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/prach_corr/config.mk) \
+	WORK_HOME=$(ECO_CORR_BUILD) \
+	RESULTS_DIR=$(ECO_CORR_BUILD) \
+	LOG_DIR=$(ECO_CORR_BUILD)/logs \
+	REPORTS_DIR=$(ECO_CORR_BUILD)/reports \
+	OBJECTS_DIR=$(ECO_CORR_BUILD)/objects \
+	NUM_CORES=$(ECO_CORR_THREADS) \
+	DONT_USE_CELLS='$(CORR_DONT_USE)' \
+	CORR_BACKEND=1
+
+$(ECO_CORR_BUILD)/5_route.odb: $(CORR_BUILD)/6_final.odb $(CORR_BUILD)/6_final.sdc $(ECO_PLAN) \
+                               flow/prach_corr/eco_cones.tcl
+	mkdir -p $(ECO_CORR_BUILD)/logs $(ECO_CORR_BUILD)/reports
+	cp $(CORR_BUILD)/6_final.odb $(ECO_CORR_BUILD)/eco_start.odb
+	cp $(CORR_BUILD)/6_final.sdc $(ECO_CORR_BUILD)/eco_start.sdc
+	rm -f $(ECO_CORR_BUILD)/eco_nets.txt
+	for attempt in 1 2 3 4; do \
+	    lines=$$(cat $(ECO_CORR_BUILD)/eco_nets.txt 2> /dev/null | wc -l); \
+	    $(ECO_CORR_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/eco_cones.tcl) RUN_LOG_NAME_STEM=5_eco_$$attempt \
+	        ECO_START=eco_start ECO_PLAN=$(ECO_PLAN) ECO_REPORT=$(ECO_CORR_BUILD)/reports/eco.txt \
+	        ECO_NETS=$(ECO_CORR_BUILD)/eco_nets.txt && break; \
+	    test $$(cat $(ECO_CORR_BUILD)/eco_nets.txt 2> /dev/null | wc -l) -gt $$lines || exit 1; \
+	    test $$attempt -lt 4 || exit 1; \
+	done
+	@test -f $@ || { echo "eco-corr: eco_cones.tcl wrote no database"; exit 1; }
+
+$(ECO_CORR_BUILD)/6_final.odb: $(ECO_CORR_BUILD)/5_route.odb
+	$(ECO_CORR_ORFS) do-finish
+	$(ECO_CORR_ORFS) do-gds
+
+eco-corr: eco-plan-corr
+	$(MAKE) --no-print-directory $(ECO_CORR_BUILD)/6_final.odb
+	awk '!/^(placed|added|removed|fill )/' $(ECO_CORR_BUILD)/reports/eco.txt
+	cat $(ECO_CORR_BUILD)/reports/6_final_summary.txt
+
+# ----------------------------------------------------------------------------
+# Views of the ECO's partition
+# ----------------------------------------------------------------------------
+# As views-corr writes them for the release, one session a corner, so that
+# each Liberty holds only its own corner's delays.
+ECO_CORR_VIEWS = $(ECO_CORR_BUILD)/views
+
+eco-views-corr: eco-corr
+	mkdir -p $(ECO_CORR_VIEWS)
+	for corner in $(CORR_CORNERS); do \
+	    $(ECO_CORR_ORFS) run RUN_SCRIPT=$(abspath flow/prach_corr/views_write.tcl) \
+	        RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEWS_ODB=$(ECO_CORR_BUILD)/6_final.odb \
+	        VIEWS_SPEF=$(ECO_CORR_BUILD)/6_final.spef \
+	        VIEWS_CORNER=$$corner VIEWS_OUT=$(ECO_CORR_VIEWS) || exit 1; \
+	done
+	cp $(ECO_CORR_BUILD)/6_final.sdc $(ECO_CORR_VIEWS)/prach_corr.sdc
+	cp $(ECO_CORR_BUILD)/6_final.gds $(ECO_CORR_VIEWS)/prach_corr.gds
+	cp $(ECO_CORR_BUILD)/6_final.v $(ECO_CORR_VIEWS)/prach_corr.v
+	cmp -s $(ECO_CORR_VIEWS)/prach_corr.lef $(CORR_BUILD)/views/prach_corr.lef \
+	    || { echo "eco-views-corr: the ECO's LEF differs from the release's"; exit 1; }
+	ls -l $(ECO_CORR_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO's partition
+# ----------------------------------------------------------------------------
+ECO_SIGNOFF_CPUS ?= 0-7
+ECO_SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-corr-eco
+
+signoff-corr-eco: eco-views-corr macro-libs
+	taskset -c $(ECO_SIGNOFF_CPUS) signoff run signoff/prach_corr_eco.toml -j $(ECO_SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/prach_corr_eco
+	grep -q '"verdict": "PASS"' $(BUILD)/signoff/prach_corr_eco/report.json

@@ -149,21 +149,34 @@ both.
 
 ``flow/eco.mk`` adds the targets of the next table.
 
-====================  ========================================================
-Target                Action
-====================  ========================================================
-``eco-rtl-corr``      Copies ``rtl/`` and ``tb/`` to ``$(BUILD)/eco/rr03`` and
-                      applies the patches of this folder in name order with
-                      ``patch -p1 --fuzz=0``. A rejected hunk, an offset or
-                      fuzz, a patch without a hunk or a file left unchanged
-                      fails.
-``eco-bench-corr``    Builds the partition-alone bench on that copy and runs
-                      ``framing`` (seeds 1 and 2), ``reset`` (3), ``bist`` (4),
-                      ``bist_restart`` (1 to 10) and each new run but the sweep
-                      (1 and 2), 32 runs. Each writes
-                      ``bench/<run>.seed<n>.log`` and a line of
-                      ``bench/summary.txt``. Fails unless all 32 pass.
-====================  ========================================================
+======================  ======================================================
+Target                  Action
+======================  ======================================================
+``eco-rtl-corr``        Copies ``rtl/``, ``tb/``, ``constraints/`` and ``flow/``
+                        to ``$(BUILD)/eco/rr03`` and applies the patches of this
+                        folder in name order with ``patch -p1 --fuzz=0``. A
+                        rejected hunk, an offset or fuzz, a patch without a
+                        hunk or a file left unchanged fails. Only files whose
+                        content changed are written into the copy.
+``eco-bench-corr``      Builds the partition-alone bench on that copy and runs
+                        ``framing`` (seeds 1 and 2), ``reset`` (3), ``bist``
+                        (4), ``bist_restart`` (1 to 10) and each new run but
+                        the sweep (1 and 2), 32 runs. Each writes
+                        ``bench/<run>.seed<n>.log`` and a line of
+                        ``bench/summary.txt``. Fails unless all 32 pass.
+``eco-synth-corr``      Synthesizes the patched copy with the partition's own
+                        settings, eight threads on cores 0 to 7.
+``eco-plan-corr``       Compares the patched synthesis with the release's,
+                        cone by cone, and writes ``plan.json`` (section 9).
+``eco-corr``            Brings the plan into the release's routed partition
+                        and writes ``$(BUILD)/prach_corr_eco`` with ORFS's
+                        final report and GDS (section 9).
+``eco-views-corr``      Writes the ECO's partition views, one session a
+                        corner, and fails if its LEF differs from the
+                        release's.
+``signoff-corr-eco``    Runs ``signoff/prach_corr_eco.toml`` into
+                        ``$(BUILD)/signoff/prach_corr_eco``.
+======================  ======================================================
 
 The bench is built as sign-off builds its extra bench, Verilator 5.046 with
 sign-off's options (``--x-initial unique``, ``--x-assign unique``,
@@ -245,3 +258,43 @@ No netlist simulation, synthesis or sign-off ran on the patched RTL, and
 sign-off's mutants of ``corr_mbist`` are not run. The *Ulexite-PRACH
 specification*, section 9.2, and RR-03 of the *Ulexite-PRACH design
 review* still describe ``bist_restart`` as failing.
+
+9 ECO stage
+===========
+
+The stage changes the routed partition of release 1.2 and leaves every
+other cell where it was. ``make eco-corr`` runs four steps.
+
+1. ``eco-synth-corr`` synthesizes the patched copy with the release's
+   settings, so that every unit keeps its hierarchy and its register names.
+2. ``eco-plan-corr`` runs ``scripts/eco/cone_plan.py`` on the release's
+   synthesis netlist and the patched one. Attributes aside, a module whose
+   text differs is read by Yosys and every register input and output port
+   of it is traced back to registers and ports. A cone of the same cells on
+   the same leaves is taken as equal; any other pair of cones is proved
+   equal or not by ``sat`` on a miter. The cones that differ, and the cones
+   of registers that are new, are the plan: their cells, the nets that join
+   them to registers and ports, and the register inputs to move. A module
+   input is taken from a pin of the release's netlist that reads it,
+   directly or through buffers, since repair may have removed the first
+   reader. A removed register, a changed port or output, a constant in a
+   cone and a change in the partition's own module stop the step.
+3. ``eco_cones.tcl`` reads the release's ``6_final.odb`` with both corners,
+   creates the plan's cells and nets, moves the register inputs and removes
+   the logic that then drives nothing. Each new cell goes to the centre of
+   the cells that it joins, then into the nearest run of filler and decap
+   sites wide enough for it within 8 um. Those fillers are removed, every
+   other instance is locked while ``detailed_placement`` legalizes the new
+   cells, and the start's placement status comes back afterwards. The wires
+   of every net whose pins changed are destroyed and routed again by the
+   global and detailed routers. Fillers go back into what the new cells
+   left of each run.
+4. ORFS's final report and GDS steps run on that database as in the
+   release, and ``eco-views-corr`` writes the views.
+
+The detailed router can stop with DRT-1231, a pin without an access point,
+on a net that the ECO did not touch. A second route in the same session
+ripped up much of the die (11,506 violations after its first round, against
+50 where the first route stopped, 70% through that round), so the script writes the net to ``eco_nets.txt``
+and stops, and make starts the session again with that net's wire
+destroyed as well, at most four times.
