@@ -793,10 +793,14 @@ table.
        ``eco/rr03``: a start drops the reads in flight at each stage of the
        read check, one register added in ``corr_mbist``. ``make
        eco-bench-corr`` applies it to a copy of the RTL and bench and passes
-       32 runs, ``bist_restart`` seeds 1 to 10 among them; the patch is in
-       no layout yet. Section 5 lists the review of the patch.
+       32 runs, ``bist_restart`` seeds 1 to 10 among them. ``make
+       eco-corr`` brings the patch into the routed partition as a
+       functional ECO (22 cells added, 5 removed, none moved, setup +8.6 ps
+       and hold +5.9 ps, run record *RR-03 ECO on the routed partition*).
+       The top's side of the ECO is not done, so RR-03 stays open. Section 5
+       lists the review of the patch.
      - ``+test=bist_restart`` of ``tb/prach_corr_tb.sv``, ``make
-       eco-bench-corr``
+       eco-bench-corr``, ``make signoff-corr-eco``
 
 5 Review of the BIST restart patch
 ==================================

@@ -95,3 +95,5 @@ prach_corr drc seeds 2 to 9 (hand-off build of 754a8c5),754a8c5,,,,,0,,each 41 o
 prach_corr handoff views (hand-off build of 754a8c5),754a8c5,,,,,,,206 pins; 48 arcs a corner; 4 modes 0 failed; GDS 185 cells; 4965 s on one core
 RR-03 patch bench (eco/rr03 on a copy of rtl and tb),d66865d,,,,,,,32 of 32 runs pass incl bist_restart seeds 1 to 10; release 1.2 RTL fails the restart runs
 netlist-sim-variants (final partition netlist of the 754a8c5 build under the RTL top),d66865d,,,,,,,rail_off_early fails at cycle 1118 with 200 errors; stuck-bit BIST STATUS e0; stuck-bit power cycle occasion 2 beats 0-2 wrong; 3 of 3 fail as they must
+prach_top route (hand-off build of 754a8c5; session of 2026-12-29),754a8c5,-14.0,-65.4,-34.7,0,0,,before eco-top; flow constraints; route 1:57:21 on 12 threads; 0 violations
+prach_corr RR-03 ECO (eco-corr on the 754a8c5 partition),46b751b,8.6,0.0,5.9,0,0,5579.6,22 cells added; 5 removed; 0 moved; 58 nets rerouted; LEF equal to release 1.2's

@@ -252,12 +252,12 @@ running                                        ``mbist_done 1 ... without a
 8 Not covered
 =============
 
-The rail
-going off under a restart is not modelled in the partition-alone bench.
-No netlist simulation, synthesis or sign-off ran on the patched RTL, and
-sign-off's mutants of ``corr_mbist`` are not run. The *Ulexite-PRACH
-specification*, section 9.2, and RR-03 of the *Ulexite-PRACH design
-review* still describe ``bist_restart`` as failing.
+The rail going off under a restart is not modelled in the partition-alone
+bench. The top's side of the ECO is not written: ``signoff/prach_top_eco.toml``,
+the top's GDS with the ECO's partition, and the netlist simulations, flat
+timing, scan flush and IR maps on the ECO's netlists. The *Ulexite-PRACH
+specification*, section 9.2, and RR-03 of the *Ulexite-PRACH design review*
+still describe release 1.2, in which ``bist_restart`` fails.
 
 9 ECO stage
 ===========
@@ -298,3 +298,14 @@ ripped up much of the die (11,506 violations after its first round, against
 50 where the first route stopped, 70% through that round), so the script writes the net to ``eco_nets.txt``
 and stops, and make starts the session again with that net's wire
 destroyed as well, at most four times.
+
+10 Results
+==========
+
+The stage ran on the routed partition of the hand-off build of 754a8c5,
+whose figures are release 1.2's; the run record *RR-03 ECO on the routed
+partition* gives the run. The ECO adds 22 cells, the 21 gates of the
+patched cones and the register ``error_valid``, removes five gates of the old cones,
+moves and resizes no cell, and reroutes 58 nets. Setup slack at SS is
++8.6 ps (release +8.9 ps) and hold slack at FF +5.9 ps (release +6.0 ps),
+with no route violation, and the partition's LEF equals the release's.
