@@ -377,11 +377,14 @@ in FRAMING_ERROR.
 
 The committed STREAM_ENABLE is latched for a tone buffer at the beat that
 opens it, the first beat of an occasion of a stream that the committed set
-enables while the buffer is free. The latched enables decide which streams'
-beats are stored in that buffer, when the buffer is complete, which tones
-enter its noise sum and the partitions' ``cfg_stream_enable``. Because the
-beats of disabled streams are counted into occasions as well, a stream that
-becomes enabled joins at its next occasion boundary.
+enables while the buffer is free. A buffer is open from the edge that takes
+its opening beat, so a buffer chosen by a first beat that is still held at a
+core reset or an isolation is not counted for the drain (section 6.3). The
+latched enables decide which streams' beats are stored in that buffer, when
+the buffer is complete, which tones enter its noise sum and the partitions'
+``cfg_stream_enable``. Because the beats of disabled streams are counted into
+occasions as well, a stream that becomes enabled joins at its next occasion
+boundary.
 
 3.4 Buffers and flow control
 ----------------------------
@@ -398,15 +401,21 @@ port, and it stalls the whole bus. It is low while any of these holds:
 
 The first beat of each stream's occasion takes two cycles instead of one
 while its buffer is chosen, so TREADY can drop for a cycle at each stream's
-occasion boundary (32 cycles in an occasion of 2,240 beats). The held beat
-stays stalled while it is the first beat of an enabled stream's occasion and
-its buffer is complete or still in use. A buffer is freed at the end of its
+occasion boundary (32 cycles in an occasion of 2,240 beats), or for three
+cycles when a disabled stream's first beat follows, in the next cycle, the
+beat that completes a buffer. The first beat of an occasion that a stream
+discards (section 6.3) takes one cycle, since it chooses no buffer. A first
+beat held while the port closes takes its extra cycle again when the port
+reopens. The held beat stays stalled while it is the first beat of an enabled
+stream's occasion and its buffer is complete or still in use. Such a beat is
+decided again every second cycle, so it is taken one or two cycles after the
+first cycle in which its buffer is free. A buffer is freed at the end of its
 occasion's last readout slot, so such a stall lasts at most one occasion
-length. A stream may therefore run one occasion ahead of the
-slowest enabled stream. A beat two occasions ahead stalls the port for good,
-because the beats that would complete the older occasion are queued behind
-it. Only isolation or a core reset clears that state. The source must not
-send such a beat.
+length. A stream may therefore run one occasion ahead of the slowest enabled
+stream. A beat two occasions ahead stalls the port for good, because the
+beats that would complete the older occasion are queued behind it. Only
+isolation or a core reset clears that state. The source must not send such a
+beat.
 
 3.5 Occasion start
 ------------------
@@ -751,16 +760,16 @@ alone the staged values and the committed set differ until the next COMMIT.
 5.2 Access rules
 ----------------
 
-A read or write of an address that is not in the map gets SLVERR, and a read
-then returns 0. A write to a read-only register gets SLVERR and has no
-effect. Byte lanes whose strobe is 0 keep their old value in the staged
-registers and in FRAMING_ERROR (a 1 in a lane with strobe 0 clears nothing).
-CONTROL, POWER_CONTROL, BIST_CONTROL, POWER_STATUS_CLEAR and ROOT_COUNT act
-only when WSTRB[0] is 1, and WINDOW takes its two low lanes. Such a write
-with WSTRB[0] at 0 gets OKAY and has no effect. COMMIT ignores the data and
-the strobes. Besides these, SLVERR is returned for a refused RUN or BIST
-start (sections 5.1 and 8) and for an access to a core-domain register that
-meets the core reset (section 6).
+A read or write of an address that is not in the map gets SLVERR. A write to
+a read-only register gets SLVERR and has no effect. Byte lanes whose strobe
+is 0 keep their old value in the staged registers and in FRAMING_ERROR (a 1
+in a lane with strobe 0 clears nothing). CONTROL, POWER_CONTROL,
+BIST_CONTROL, POWER_STATUS_CLEAR and ROOT_COUNT act only when WSTRB[0] is 1,
+and WINDOW takes its two low lanes. Such a write with WSTRB[0] at 0 gets OKAY
+and has no effect. COMMIT ignores the data and the strobes. Besides these,
+SLVERR is returned for a refused RUN or BIST start (sections 5.1 and 8) and
+for an access to a core-domain register that meets the core reset (section
+6). Every read answered with SLVERR returns 0.
 
 5.3 Channel timing
 ------------------
@@ -768,7 +777,7 @@ meets the core reset (section 6).
 The slave holds one write and one read. AWREADY and WREADY are each high
 while their holding register is empty, so address and data may come in
 either order or together. Once a half is held its ready stays low until the
-write has been answered. A write is carried out once both halves are held
+write's BVALID rises. A write is carried out once both halves are held
 and the previous write response has been taken. Its BVALID then rises at the
 next ``axil_clk`` edge for a staged register, a read-only or unmapped
 address, or a core-domain register during the core reset, and at the edge
@@ -834,10 +843,13 @@ together have the effects of both.
        on.
    * - ``axil_rst_n`` (AXI4-Lite)
      - The staged registers take their reset values and both channels are
-       emptied. BVALID, RVALID and the readies fall at the assertion. A write
-       that has already reached the core domain takes effect and its response
-       is lost. A write that has not is dropped. The core runs on with its
-       committed set, RUN, power state, counters, tone port and reports.
+       emptied. BVALID, RVALID and the readies fall at the assertion. A
+       core-domain write has reached the core when ``axil_rst_n`` is still
+       high at its edge -2 (section 5.3), the ``axil_clk`` edge that passes
+       it to ``clk``. It then takes effect at its edge of section 5.3 and
+       its response is lost. A write that has not reached the core is
+       dropped. The core runs on with its committed set, RUN, power state,
+       counters, tone port and reports.
 
 6.2 Minimum length and release
 ------------------------------
@@ -868,12 +880,13 @@ torn occasions it has not finished. These are its current occasion, and every
 open buffer that enables it and that it has not completed, including one
 whose first beat it had not yet sent. When the port reopens, the stream's
 beats are taken and discarded until it has ended each counted occasion (70th
-beat or TLAST). RUN reads back 1 once written, but it takes effect, and
-occasions start, only when no stream enabled in the committed set is still
-discarding. Every stream therefore joins at the first occasion that no stream
-had begun. Software writes RUN = 1 after the power-up or the reset as usual.
-A beat accepted just before a core reset stays held and is taken when the
-port reopens.
+beat or TLAST). Discarded beats set no framing error, neither in
+FRAMING_ERROR nor in a summary beat. RUN reads back 1 once written, but it
+takes effect, and occasions start, only when no stream enabled in the
+committed set is still discarding. Every stream therefore joins at the first
+occasion that no stream had begun. Software writes RUN = 1 after the power-up
+or the reset as usual. A beat accepted just before a core reset stays held
+and is taken when the port reopens.
 
 7 Power control
 ===============
@@ -930,10 +943,14 @@ is returned by a read whose RVALID rises after edge N (section 5.3).
 
 A write of 1 to BIST_CONTROL.START is accepted (OKAY) only while the
 partitions are on, the RUN request and RUN are 0, no BIST runs, no occasion,
-combine output or summary is outstanding, and both tone buffers are free
-with no beat held or in flight. Otherwise it gets SLVERR and has no effect.
-A beat held through a core reset or an isolation counts, so START is then
-refused until RUN has let that beat through.
+combine output or summary is outstanding, and both tone buffers are free with
+no beat held or in flight. Otherwise it gets SLVERR and has no effect. The
+START samples isolation, the POWER_CONTROL bits, POWER_GOOD and BIST at its
+edge -2 (section 5.3), the occasion, summary and tone-buffer state at its
+edge -3, and RUN and the RUN request at its edge -1. A change made at the
+sampling edge itself is not seen. A beat held through a core reset or an
+isolation counts, so START is then refused until RUN has let that beat
+through.
 
 An accepted start clears BIST_RESULT, sets BIST_BUSY and starts March C- in
 all eight partitions, one macro after another (tone buffers A and B, IDFT
@@ -1168,7 +1185,7 @@ the next table. Edges are counted as in section 5.3.
      - The same outcome. Each half is taken while its holding register is
        empty, and the write is carried out at the first edge at which both
        are held and no write response is waiting. A second AW or W waits
-       with its ready low until the write has been answered.
+       with its ready low until the first write's BVALID rises.
    * - Two writes
      - Carried out one at a time, in the order in which they are held.
    * - Two reads
@@ -1183,7 +1200,7 @@ the next table. Edges are counted as in section 5.3.
    * - COMMIT in the cycle a buffer opens
      - The buffer latches the old stream enables.
    * - Write to a staged register while a COMMIT is outstanding
-     - AWREADY and WREADY stay low until the COMMIT has been answered, and
+     - AWREADY and WREADY stay low until the COMMIT's BVALID rises, and
        the staged write is carried out only after the COMMIT's BVALID has
        been taken. It never enters the set that this COMMIT copies, and the
        next COMMIT takes it.
@@ -1221,7 +1238,8 @@ table.
        next occasion.
    * - Beats of a disabled stream while every buffer is in use
      - Taken and dropped. They stall the port only for the one cycle of
-       their occasion's first beat (section 3.4).
+       their occasion's first beat, or for three cycles when it follows, in
+       the next cycle, the beat that completes a buffer (section 3.4).
    * - Beat that needs a buffer in use
      - The port stalls until the buffer is freed (section 3.4).
    * - Beat two occasions ahead of an enabled stream
@@ -1279,9 +1297,10 @@ in the next table.
    * - RUN = 1 in the cycle isolation begins
      - OKAY, but the request is cleared one cycle later and no occasion
        starts.
-   * - BIST START accepted in the cycle isolation begins
-     - OKAY, and the isolation then ends the BIST at once, with BIST_DONE
-       at 0.
+   * - BIST START whose edge -1 closes the clamps after a power-good loss
+     - OKAY, since POWER_GOOD falls one edge before the clamps close, and
+       the isolation then ends the BIST at once, with BIST_DONE at 0. A
+       START whose edge -2 closes the clamps gets SLVERR.
    * - Isolation during an occasion
      - Open occasions get aborted summaries, buffers are freed, streams
        drain (section 6.3).

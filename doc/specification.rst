@@ -420,12 +420,13 @@ every one of them (section 9.3).
 A beat reaches the partition pins 3 cycles after it leaves the port's hold
 register, and a beat accepted in cycle A leaves that register in cycle A + 1
 unless it is stalled. The first beat of a stream's occasion stays one cycle
-more while its buffer is chosen. The beat accepted behind it waits that
-cycle in the skid register, and ``s_tone_tready`` is low in the next cycle.
-Every further cycle of a stall adds one cycle. At most one beat reaches the
-pins in any cycle. The latencies are given in the next table, in cycles at
-the pins as the interface document counts them. In the ``workload`` run
-8,828 of the 8,960 beats took A + 4.
+more while its buffer is chosen. The beat accepted behind it waits that cycle
+in the skid register, and ``s_tone_tready`` is low in the next cycle. Every
+further cycle of a stall adds one cycle. A first beat held while the port
+closes takes its extra cycle again when the port reopens. At most one beat
+reaches the pins in any cycle. The latencies are given in the next table, in
+cycles at the pins as the interface document counts them. In the ``workload``
+run 8,828 of the 8,960 beats took A + 4.
 
 ===================================================  ================
 Beat accepted on the tone port in cycle A            At the pins
@@ -479,16 +480,19 @@ last threshold written                         I + 129
 first lag of root 0 at the partition pins      I + 3,368
 summary beat pushed into the report FIFO       8 cycles after the last lag
                                                leaves the partition
+summary beat raising ``m_rpt_tvalid``          3 cycles after its push into an
+                                               empty report FIFO
 first write into a freed buffer                at least 37 cycles after the
                                                partitions free it
 =============================================  ===============================
 
 The top frees a buffer at cycle 32 of slot 12 by its own counter, and the
 partitions free it at the edge that ends cycle 255 of slot 11 by theirs,
-which the top counts as cycle 3 of slot 12. A first beat can be decided for
-the freed buffer one cycle after the top frees it, so its write lands at
-least 8 cycles after the release. The thresholds are ready 3,239 cycles
-before the first lag reaches the partition pins.
+which the top counts as cycle 3 of slot 12. A stalled first beat is decided
+again every second cycle, so it is decided for the freed buffer one or two
+cycles after the top frees it and taken in the next cycle, and its write
+lands at least 8 cycles after the release. The thresholds are ready 3,239
+cycles before the first lag reaches the partition pins.
 
 The valid and start registers of the three stages are reset by the
 synchronized core reset, and the valids are also cleared in the cycle after
