@@ -268,4 +268,3 @@ $(STEPS:%=step-%): step-%:
 -include flow/netlist_sim.mk
 -include flow/figures.mk
 -include flow/handoff.mk
--include flow/eco.mk

@@ -45,18 +45,21 @@ if {$mode eq "capture"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
-# Shift: every scan flop takes SI, so the chains are the only timed data paths.
+# Shift: scan_en is left free and timed as a data input with the shift
+# mode's 2500 ps budget, from the tester to every scan flop's SE pin. Both
+# inputs of each scan flop are then timed at the shift period.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
 }
 # Flow: test_mode is held by case analysis in every sign-off mode, so no
 # timed path starts at it; paths through the bypass from rst_n stay timed.
 if {$mode eq "flow"} {
     set_false_path -from [get_ports test_mode]
 }
-# Flow: scan_en changes only while shifting, and the shift clock has 5000 ps,
-# more than five functional periods; the shift mode times it at that period.
+# Flow: the tester drives scan_en on the 5000 ps shift clock, and the shift
+# mode times it against that clock. The flow has only the 941 ps clock, so
+# scan_en gets five periods (4705 ps) for setup, with hold kept at the launch
+# edge; one period would size its tree for a speed that it never runs at.
 if {$mode eq "flow"} {
     set_multicycle_path -setup 5 -from [get_ports scan_en]
     set_multicycle_path -hold  4 -from [get_ports scan_en]

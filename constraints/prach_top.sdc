@@ -50,19 +50,22 @@ if {$mode eq "capture"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
-# Shift: every scan flop takes SI, so the chains are the only timed data paths.
+# Shift: scan_en is left free and timed as a data input with the shift
+# mode's 2500 ps budget, from the tester to every scan flop's SE pin. Both
+# inputs of each scan flop are then timed at the shift period.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
 }
 # Flow: test_mode is held by case analysis in every sign-off mode, so no
 # timed path starts at it; paths through the bypasses stay timed.
 if {$mode eq "flow"} {
     set_false_path -from [get_ports test_mode]
 }
-# Flow: scan_en changes only while shifting, and the shift clocks have
-# 5000 ps, more than five core periods; the shift mode times it there.
-# The hold edge counts in periods of the capturing clock (-end), because
+# Flow: the tester drives scan_en on the 5000 ps shift clocks, and the shift
+# mode times it against them. The flow has only the functional clocks, so
+# scan_en gets five periods of the capturing clock for setup (4705 ps at
+# clk), with hold kept at the launch edge; one period would size its tree for
+# a speed that it never runs at. The hold edge counts in periods of the capturing clock (-end), because
 # axil_clk registers also take scan_en and a launch-clock count would put
 # their hold check two axil_clk periods late.
 if {$mode eq "flow"} {
@@ -147,12 +150,14 @@ set_output_delay {*}$axil -min 0.0              [get_ports {scan_out[2]}]
 
 # Resets and power-good
 # All three are asynchronous to both clocks in every mode. In the functional
-# and BIST modes each reaches only its synchronizer; in the test modes it
-# passes the synchronizers' bypass, and the tester changes it only while the
-# clocks are stopped. Each is therefore bounded to one period of its clock
-# from the pin, with no hold or removal check. The bound counts from the
-# clock edge, since -ignore_clock_latency leaves the tree's latency out of
-# the required time, and it replaces the 470 ps outside budget on every path.
+# and BIST modes each reaches only the data pin of its synchronizer's first
+# stage, which clears no flop, so every reset reaches the logic and the ports
+# from a synchronizer register on timed paths. In the test modes each passes
+# the synchronizers' bypass, and the tester changes it only while the clocks
+# are stopped. Each is therefore bounded to one period of its clock from the
+# pin, with no hold check. The bound counts from the clock edge, since
+# -ignore_clock_latency leaves the tree's latency out of the required time,
+# and it replaces the 470 ps outside budget on every path.
 set_input_delay -clock clk      0.0 [get_ports {rst_n prach_pwr_good}]
 set_input_delay -clock axil_clk 0.0 [get_ports axil_rst_n]
 # Core reset and power-good, one clk period from the pin
@@ -163,11 +168,10 @@ set_max_delay $axil_period -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n prach_pwr_good}]
 
 # Outside the functional and BIST modes test_mode is free or high, and a
-# reset then forces the valid and ready outputs low at once through the
-# bypass, as the interface requires. The assertion is asynchronous to both
-# clocks, so it is not timed against them; the release comes from the
-# synchronizers' registers and stays timed. The bench's port monitors check
-# these outputs low in every cycle that either reset is asserted.
+# reset then reaches the ready and valid gates at the ports through the
+# bypass, with no register. The tester changes the resets only while the
+# clocks are stopped, so these paths are not timed; the functional paths
+# from the synchronizer registers to the same outputs stay timed.
 if {$mode in {flow shift capture}} {
     set reset_gated_outputs [get_ports {s_tone_tready m_rpt_tvalid s_axil_awready s_axil_wready
                                         s_axil_arready s_axil_bvalid s_axil_rvalid}]

@@ -80,17 +80,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=registers,reset_axil",
       "+test=shift_change,enable_change,single_stream",
       "+test=framing,last_stream,multi_window",
       "+test=backpressure,threshold_edge",
       "+test=bist",
-      "+test=commit",
+      "+test=commit,power",
       "+test=reset_core",
-      "+test=reset_axil",
       "+test=reset_min +seed=7",
-      "+test=power",
-      "+test=interleave,threshold"
+      "+test=interleave,threshold",
+      "+test=join_ahead,join_reserve,join_reserve_skip,enable_after_idle,join_reset",
+      "+test=reset_async"
     ]
   },
   "spec": "doc/specification.rst",

@@ -785,22 +785,17 @@ table.
        flight at the restart is judged by tone buffer A's wrapper against
        its unread output once the select has moved, and the error reaches
        ``corr_mbist`` after the start has cleared the fail flag.
-     - Open in release 1.2. The run ``bist_restart`` of
-       ``tb/prach_corr_tb.sv`` fails on every seed tried and stays in the
-       bench as a listed miss, outside the sign-off runs. The top refuses a
+     - Mended in the RTL: a start drops the reads in flight at each stage
+       of the read check, with one register added in ``corr_mbist``. The
+       restart runs of ``tb/prach_corr_tb.sv`` are in the partition's
+       sign-off bench and fail on release 1.2's RTL. The top refuses a
        start while BIST runs (interface document, section 8), so no pin of
-       ``prach_top`` shows it. The fix stands as the functional ECO patch
-       ``eco/rr03``: a start drops the reads in flight at each stage of the
-       read check, one register added in ``corr_mbist``. ``make
-       eco-bench-corr`` applies it to a copy of the RTL and bench and passes
-       32 runs, ``bist_restart`` seeds 1 to 10 among them. ``make
-       eco-corr`` brings the patch into the routed partition as a
-       functional ECO (22 cells added, 5 removed, none moved, setup +8.6 ps
-       and hold +5.9 ps, run record *RR-03 ECO on the routed partition*).
-       The top's side of the ECO is not done, so RR-03 stays open. Section 5
-       lists the review of the patch.
-     - ``+test=bist_restart`` of ``tb/prach_corr_tb.sv``, ``make
-       eco-bench-corr``, ``make signoff-corr-eco``
+       ``prach_top`` shows it. Open until a build of both levels with the
+       change signs off. The earlier ECO of this patch on release 1.2's
+       routed partition (``eco/rr03``) is kept outside the build, and
+       section 5 lists the review of the patch.
+     - ``bist_restart`` and ``bist_restart_*`` runs of
+       ``tb/prach_corr_tb.sv`` in sign-off's partition bench
 
 5 Review of the BIST restart patch
 ==================================

@@ -67,12 +67,12 @@ insertion delay included.
 ========
 
 ``rst_n`` and ``axil_rst_n`` are active low and may assert at any time,
-asynchronously. Each enters a two-flop synchronizer (``prach_sync``) that
-asserts with the pin and releases at the second edge of its clock after the
-pin rises, so they may also be released at any time. Every register behind
-a synchronizer has a synchronous reset. The RTL itself needs only a pulse
-that clears the synchronizer flops, since each synchronized copy then stays
-asserted for two more edges of its clock. That resets every register behind
+asynchronously. Each enters a two-flop synchronizer (``prach_sync``) as
+data, and its copy asserts at the second edge of its clock after the pin
+falls and releases at the second edge after the pin rises, so they may also
+be released at any time. Every register behind a synchronizer has a
+synchronous reset, and no port handshake changes between clock edges. Both
+clocks must run while a reset pin is low. The copy resets every register behind
 it and aborts the one request that crosses from ``axil_clk`` to ``clk``
 within one ``axil_clk`` cycle. The minimum lengths below are those of the
 interface, section 6.2, which the testbench's ``reset_min`` run applies, and
@@ -150,7 +150,9 @@ The partitions are brought back in this order (design review, DR-17).
    BVALID. Read STATUS until ISOLATED (bit 1) is 0.
 4. Write the configuration and COMMIT, then CONTROL = 1.
 5. Start the tone streams at an occasion boundary. A stream torn by the
-   power-down is drained by the block (interface, section 6.3).
+   power-down is drained by the block (interface, section 6.3). The source
+   sends every occasion of every stream it carries, disabled ones included,
+   with no stream two occasions ahead of another (interface, section 3.2).
 
 POWER_CONTROL may also be written 0 while power-good is still low. The
 sequence then starts by itself 3 ``clk`` edges after ``prach_pwr_good``
@@ -218,6 +220,7 @@ LVS, and VSS is shared.
 ``SIGNOFF_MODE`` (a Tcl variable or an environment variable) before the file
 is read. Without it the file gives the flow mode, which the implementation
 flow uses. What each mode holds by case analysis is given in the next table.
+A free ``scan_en`` is timed as a data input to every scan flop.
 
 =======  =============  ===========  ===================  ===========================
 Mode     ``test_mode``  ``scan_en``  Periods (clk, axil)  Other
@@ -227,7 +230,8 @@ mbist    0              0            941, 1882 ps         the same constraints a
                                                           func
 capture  1              0            941, 1882 ps         synchronizers bypassed,
                                                           clamps open
-shift    1              1            5000, 5000 ps        every port 2500 ps
+shift    1              free         5000, 5000 ps        every port 2500 ps,
+                                                          ``scan_en`` included
 flow     free           free         941, 1882 ps         see below
 =======  =============  ===========  ===================  ===========================
 
@@ -251,13 +255,15 @@ gated outputs (``s_tone_tready``, ``m_rpt_tvalid``, ``s_axil_awready``,
 synchronizers' bypass and is asynchronous to both clocks. The flow mode adds
 that path as well, takes ``test_mode`` as a false path start, gives
 ``scan_en`` a multicycle of 5 for setup and 4 for hold, and sets the input
-minimum delay to -25 ps for hold margin.
+minimum delay to -25 ps for hold margin. The multicycle stands for the
+5000 ps shift clock on which the tester drives ``scan_en``, which the flow
+mode does not have; the shift mode times ``scan_en`` against that clock.
 
-``constraints/prach_corr.sdc`` has the same four modes on ``clk`` alone. Its
-port budgets are half the period (470.5 ps, 2500 ps in shift) from the mean
-clock arrival, its ``rst_n`` is bounded to one period with no hold check in
-func and mbist, and its macros carry a 10% derate, because they have a
-typical timing view only.
+``constraints/prach_corr.sdc`` has the same four modes on ``clk`` alone, with
+``scan_en`` held or free as in the table. Its port budgets are half the
+period (470.5 ps, 2500 ps in shift) from the mean clock arrival, its
+``rst_n`` is bounded to one period with no hold check in func and mbist, and
+its macros carry a 10% derate, because they have a typical timing view only.
 
 6 Bump map
 ==========

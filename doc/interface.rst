@@ -18,9 +18,12 @@ partition ``prach_corr``. The arithmetic is in the *Ulexite-PRACH
 specification*, section 3.
 
 Every input port drives a register near its pin, and every output comes from
-a register, through at most one gate that forces a ready or valid low from
-the asserted reset. No port accepts a transfer while the logic behind it is
-in reset or isolated.
+a register, through at most one gate that forces a ready or valid low from a
+synchronized reset, which is itself a register. In the functional and BIST
+modes every output therefore changes only just after an edge of its clock,
+whenever a reset pin changes, and the block and its partner see each
+transfer alike. No port accepts a transfer while the logic behind it is in
+reset or isolated.
 
 2 Top ports
 ===========
@@ -57,13 +60,13 @@ modes, against the clock named. In scan shift every port has 2500 ps at
      - 1
      - async
      - 941 to sync
-     - Core reset, active low, asynchronous assertion
+     - Core reset, active low, asynchronous, synchronized inside
    * - ``axil_rst_n``
      - in
      - 1
      - async
      - 1882 to sync
-     - AXI4-Lite reset, active low, asynchronous assertion
+     - AXI4-Lite reset, active low, asynchronous, synchronized inside
    * - ``prach_pwr_good``
      - in
      - 1
@@ -255,9 +258,9 @@ modes, against the clock named. In scan shift every port has 2500 ps at
 The AXI4-Lite interface has no AWPROT or ARPROT. The resets and
 ``prach_pwr_good`` have no outside budget. In every mode each path from them
 is bounded to one period of its clock from the pin (941 ps, or 1882 ps for
-``axil_rst_n``) and has no hold or removal check, because in the functional
-and BIST modes they reach only their synchronizers and in the test modes the
-tester changes them only while the clocks are stopped.
+``axil_rst_n``) and has no hold check, because in the functional and BIST
+modes each reaches only the data pin of its synchronizer's first stage and in
+the test modes the tester changes them only while the clocks are stopped.
 
 In the RTL ``scan_out[2:0]`` are tied low and the flow stitches the top's
 three chains. Partition chain i is wired in the RTL from
@@ -269,9 +272,12 @@ with no top register, so in functional mode they follow the last scan
 register of ``u_corr4`` while the clamps are open.
 
 The outputs take the values of the next table while a reset is asserted.
-"At the assertion" means that the output is forced by a gate from the
-asynchronously asserted synchronizer output. "First edge" means the first
-edge of the output's clock while the reset is asserted.
+Edges are those of the output's clock, counted from the fall of the reset
+pin. The synchronized reset asserts at the second edge, one edge later when
+the pin falls within the setup and hold window of an edge (section 6.2).
+"From the second edge" means that a gate forces the output just after that
+edge, so a transfer at the second edge still takes place. "From the third
+edge" means that the output's register is reset at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -281,14 +287,14 @@ edge of the output's clock while the reset is asserted.
      - Core reset (``rst_n``)
      - AXI4-Lite reset (``axil_rst_n``)
    * - ``s_tone_tready``
-     - 0 at the assertion, and 0 after it until the partitions are on and RUN
-       is written 1
+     - 0 from the second edge, and 0 after the reset until the partitions are
+       on and RUN is written 1
      - unchanged
    * - ``m_rpt_tvalid``
-     - 0 at the assertion
+     - 0 from the second edge
      - unchanged
    * - ``m_rpt_tlast``
-     - 0 from the first edge
+     - 0 from the third edge
      - unchanged
    * - ``m_rpt_tdata``
      - not reset, carries no beat
@@ -297,20 +303,21 @@ edge of the output's clock while the reset is asserted.
      - not reset, keep following the inputs two cycles later
      - the same
    * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
-     - 0 at the assertion, until two ``axil_clk`` edges after ``rst_n`` rises
-     - 0 at the assertion, until two ``axil_clk`` edges after
+     - 0 from the second edge, until two ``axil_clk`` edges after ``rst_n``
+       rises
+     - 0 from the second edge, until two ``axil_clk`` edges after
        ``axil_rst_n`` rises
    * - ``s_axil_bvalid``, ``s_axil_rvalid``
      - unchanged, a pending response completes (section 6.1)
-     - 0 at the assertion
+     - 0 from the second edge
    * - ``s_axil_bresp``, ``s_axil_rresp``
      - unchanged
-     - OKAY (00) from the first edge
+     - OKAY (00) from the third edge
    * - ``s_axil_rdata``
      - unchanged
      - not reset
    * - ``scan_out[6:3]``
-     - 0 from the first edge, because the clamps close (``test_mode`` at 0)
+     - 0 from the third edge, because the clamps close (``test_mode`` at 0)
      - unchanged
    * - ``scan_out[2:0]``
      - the last register of each top chain
@@ -345,11 +352,18 @@ value is free.
 3.2 Occasions and framing
 -------------------------
 
-Each stream enabled for an occasion sends 70 beats, with TLAST on the 70th.
-A stream's occasion ends at its 70th beat or at the first beat with TLAST,
-whichever comes first, and its next beat begins its next occasion. Beats of
-different streams may interleave in any order, beat by beat. The framing
-cases are given in the next table.
+Each stream sends 70 beats an occasion, with TLAST on the 70th. A stream's
+occasion ends at its 70th beat or at the first beat with TLAST, whichever
+comes first, and its next beat begins its next occasion. Beats of different
+streams may interleave in any order, beat by beat.
+
+The source sends every occasion of every stream in order from power-up,
+disabled streams included, and begins a stream's occasion n + 2 only after
+every stream that it sends has ended its occasion n. A stream that the
+source stops sending, or never sends, must stay disabled until both resets
+are asserted together. The top numbers the occasions of each stream from
+the power-up and stores an occasion of one stream only beside the same
+occasion of the others. The framing cases are given in the next table.
 
 =======================  ======================================================
 Case                     Outcome
@@ -376,46 +390,52 @@ in FRAMING_ERROR.
 ------------------
 
 The committed STREAM_ENABLE is latched for a tone buffer at the beat that
-opens it, the first beat of an occasion of a stream that the committed set
-enables while the buffer is free. A buffer is open from the edge that takes
-its opening beat, so a buffer chosen by a first beat that is still held at a
-core reset or an isolation is not counted for the drain (section 6.3). The
-latched enables decide which streams' beats are stored in that buffer, when
-the buffer is complete, which tones enter its noise sum and the partitions'
-``cfg_stream_enable``. Because the beats of disabled streams are counted into
-occasions as well, a stream that becomes enabled joins at its next occasion
-boundary.
+opens it, the first beat of an occasion that no buffer holds, of a stream
+that the committed set enables. A stream that has already begun or passed
+that occasion is left out of the latched set. An occasion is begun at the
+edge that takes its first beat, so a first beat that is still held at a core
+reset or an isolation begins nothing and is not counted for the drain
+(section 6.3). The latched enables decide which streams' beats are stored in
+that buffer, when the buffer is complete, which tones enter its noise sum
+and the partitions' ``cfg_stream_enable``. Because the occasions of disabled
+streams are counted as well, a stream that becomes enabled joins at its next
+occasion that no buffer holds yet, beside the same occasion of every other
+enabled stream.
 
 3.4 Buffers and flow control
 ----------------------------
 
-A stream's occasion is written into the older of the two tone buffers that is
-still filling and in which that stream has not yet ended an occasion.
+A stream's occasion is written into the open tone buffer that holds the same
+occasion. The first beat of a new occasion of an enabled stream opens the
+next buffer in turn. If that stream is one occasion ahead of another enabled
+stream that has still to begin the older occasion, it opens the second
+buffer instead and keeps the first for the older occasion, which is issued
+first. The kept buffer is given up, and the issue passes it, once no enabled
+stream has still to begin its occasion. A stream that begins an occasion
+already opened without it, or already passed, drops it.
 ``s_tone_tready`` is a register with a one-beat skid register behind the
 port, and it stalls the whole bus. It is low while any of these holds:
 
-- the core reset is asserted (forced low from the assertion),
+- the core reset is asserted (low from the second ``clk`` edge after the
+  pin falls, section 2),
 - the RUN request is 0 or the partitions are not on,
 - a BIST start is in progress or BIST is running,
 - the skid register is full, because the held beat is stalled.
 
 The first beat of each stream's occasion takes two cycles instead of one
 while its buffer is chosen, so TREADY can drop for a cycle at each stream's
-occasion boundary (32 cycles in an occasion of 2,240 beats), or for three
-cycles when a disabled stream's first beat follows, in the next cycle, the
-beat that completes a buffer. The first beat of an occasion that a stream
-discards (section 6.3) takes one cycle, since it chooses no buffer. A first
-beat held while the port closes takes its extra cycle again when the port
-reopens. The held beat stays stalled while it is the first beat of an enabled
-stream's occasion and its buffer is complete or still in use. Such a beat is
-decided again every second cycle, so it is taken one or two cycles after the
-first cycle in which its buffer is free. A buffer is freed at the end of its
-occasion's last readout slot, so such a stall lasts at most one occasion
-length. A stream may therefore run one occasion ahead of the slowest enabled
-stream. A beat two occasions ahead stalls the port for good, because the
-beats that would complete the older occasion are queued behind it. Only
-isolation or a core reset clears that state. The source must not send such a
-beat.
+occasion boundary (32 cycles in an occasion of 2,240 beats). The first beat
+of an occasion that a stream discards (section 6.3) takes one cycle, since it
+chooses no buffer. A first beat held while the port closes takes its extra
+cycle again when the port reopens. The held beat stays stalled while it is
+the first beat of a new occasion of an enabled stream and the buffer that it
+opens is complete or still in use (both buffers, when it keeps the first for
+an older occasion). Such a beat is decided again every second cycle, so it
+is taken one or two cycles after the first cycle in which its buffer is
+free. A buffer is freed at the end of its occasion's last readout slot, so
+such a stall lasts at most one occasion length. A stream may therefore run
+one occasion ahead of the slowest enabled stream, and the rule of section
+3.2 keeps every stream within that distance.
 
 3.5 Occasion start
 ------------------
@@ -493,7 +513,8 @@ When the partitions are isolated, for any reason, every occasion that has
 started and has no summary yet gets a summary beat with bit [39] set, in
 start order, with bit [38] also set when power-good was lost. Window reports
 already in the FIFO are sent first. A core reset empties the FIFO and forces
-TVALID low from the assertion, so a packet can be torn. The occasion number
+TVALID low from the second ``clk`` edge after the pin falls (section 2), so a
+packet can be torn. The occasion number
 in every beat lets the receiver see it. No summary is sent for an occasion
 started before a core reset. The occasion number restarts at 0 after a core
 reset, so a packet torn in an occasion whose number is 0 is followed by
@@ -823,46 +844,61 @@ together have the effects of both.
    * - Reset
      - Effect
    * - ``rst_n`` (core)
-     - Every core-domain register takes its reset value: RUN 0,
-       POWER_CONTROL 0x3, committed set, GENERATION, BIST result,
-       FRAMING_ERROR and the counters. The partitions are isolated and held
-       in reset from the first ``clk`` edge. ``s_tone_tready`` and
-       ``m_rpt_tvalid`` fall at the assertion. The report FIFO is lost. Each
-       stream's beat position, and a beat held in the skid register, are
-       kept through a core reset alone. They are cleared only while both
-       resets are asserted together. The tone source is not reset by
-       ``rst_n`` and continues where it stopped. Once the port reopens,
+     - The AXI4-Lite master, the tone source and the report sink are not
+       reset with ``rst_n``. Every core-domain register takes its reset
+       value at the third ``clk`` edge (section 2): RUN 0, POWER_CONTROL
+       0x3, committed set, GENERATION, BIST result, FRAMING_ERROR and the
+       counters. The partitions are isolated and held in reset from that
+       edge. ``s_tone_tready`` and ``m_rpt_tvalid`` fall from the second
+       edge, so a tone beat or a report beat taken at that edge is taken on
+       both sides. The report FIFO is lost. Each stream's beat position, and
+       a beat held in the skid register, are kept through a core reset
+       alone. They are cleared only while both resets are asserted together.
+       The tone source continues where it stopped. Once the port reopens,
        each stream discards the rest of its torn occasion, and also a torn
        occasion that it had not yet started, before RUN takes effect
-       (section 6.3). The AXI4-Lite slave accepts no new request while the
-       core reset is asserted in its ``axil_clk`` copy. A request accepted
-       earlier and not yet answered completes. One to a core-domain
-       register gets SLVERR and leaves no effect, and one to ID or a staged
-       register completes normally. BVALID and RVALID are not touched, and
-       the staged registers keep their values. The pass-through bus runs
-       on.
+       (section 6.3). The AXI4-Lite slave accepts no new request from the
+       second ``axil_clk`` edge, when the core reset is asserted in its
+       ``axil_clk`` copy. A request accepted earlier and not yet answered
+       completes. A request to a core-domain register gets SLVERR and leaves
+       no effect when the ``clk`` copy of the core reset has asserted before
+       the edge that raises its BVALID or RVALID. Answered earlier, it gets
+       OKAY, and the reset then clears what it wrote. A request to ID or a
+       staged register completes normally. BVALID and RVALID are not
+       touched, and the staged registers keep their values. The
+       pass-through bus runs on.
    * - ``axil_rst_n`` (AXI4-Lite)
-     - The staged registers take their reset values and both channels are
-       emptied. BVALID, RVALID and the readies fall at the assertion. A
-       core-domain write has reached the core when ``axil_rst_n`` is still
+     - ``axil_rst_n`` is the reset of the AXI4-Lite interface, and the
+       master is reset with it. BVALID, RVALID and the readies fall from the
+       second ``axil_clk`` edge. The staged registers take their reset
+       values and both channels are emptied at the third. A core-domain
+       write has reached the core when the synchronized copy of
+       ``axil_rst_n``, which falls at the second ``axil_clk`` edge, is still
        high at its edge -2 (section 5.3), the ``axil_clk`` edge that passes
-       it to ``clk``. It then takes effect at its edge of section 5.3 and
-       its response is lost. A write that has not reached the core is
-       dropped. The core runs on with its committed set, RUN, power state,
-       counters, tone port and reports.
+       it to ``clk``. It then takes effect at its edge of section 5.3 and its
+       response is lost. A write that has not reached the core is dropped.
+       The core runs on with its committed set, RUN, power state, counters,
+       tone port and reports.
 
 6.2 Minimum length and release
 ------------------------------
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``axil_rst_n``
-for at least 4 ``axil_clk`` cycles. Both assert asynchronously, and each
-synchronized copy stays asserted for the pulse plus two edges of its clock,
-so every register behind it is reset at a clock edge and a request waiting
-between the clocks is aborted. The two resets are together when their pins
-overlap. Their synchronized copies then overlap for at least two ``clk``
-edges, which clears the stream positions. The partitions' own reset is held
-by the power controller for 32 cycles at every power-up (section 7), so no
-reset pin needs to cover the partition pipelines.
+for at least 4 ``axil_clk`` cycles, with both clocks running. Either pin may
+fall and rise at any time. A two-flop synchronizer of its clock samples each
+pin as data, so its synchronized copy asserts at the second edge after the
+pin falls and releases at the second edge after the pin rises, one edge
+later when the pin changes within the setup and hold window of an edge. The
+``axil_clk`` copy of the core reset is the ``clk`` copy registered at each
+``axil_clk`` edge, so it asserts at the second ``axil_clk`` edge after
+``rst_n`` falls. Every register behind a copy is reset at the edges that
+follow its assertion, and a request waiting between the clocks is aborted.
+The two resets are together when both pins are low at once for at least 4
+``clk`` cycles. Their synchronized copies then overlap at one ``clk`` edge
+at least, which clears the stream positions. A shorter overlap may leave
+them. The partitions' own reset is held by the power controller for 32
+cycles at every power-up (section 7), so no reset pin needs to cover the
+partition pipelines.
 
 The core domain leaves reset two ``clk`` edges after ``rst_n`` rises. The
 AXI4-Lite readies return two ``axil_clk`` edges after the later of
@@ -876,8 +912,8 @@ straight through their synchronizers.
 
 A core reset, or an isolation by POWER_CONTROL or by loss of power-good,
 clears RUN and frees both tone buffers. In that cycle each stream counts the
-torn occasions it has not finished. These are its current occasion, and every
-open buffer that enables it and that it has not completed, including one
+torn occasions it has not finished. These are its current occasion and every
+later occasion up to the newest that any stream has begun, including one
 whose first beat it had not yet sent. When the port reopens, the stream's
 beats are taken and discarded until it has ended each counted occasion (70th
 beat or TLAST). Discarded beats set no framing error, neither in
@@ -1150,8 +1186,11 @@ of ``occ_start`` and B that of a beat.
    * - Last profile lag
      - Cycle T + 3365 + 3328 (R - 1) + 255, 292 cycles into the next
        occasion when back to back
-   * - ``mbist_done`` after ``mbist_start``
-     - About 10,890 cycles
+   * - ``mbist_done`` and ``mbist_fail`` after ``mbist_start`` in cycle S
+     - Both 0 from cycle S + 3, from idle or during a run. ``mbist_done``
+       rises in cycle S + 10,892, and ``mbist_fail`` is then 1 only if a
+       read of that run found a mismatch, 5 cycles after the read was
+       decoded
 
 10 Requests that meet
 =====================
@@ -1238,12 +1277,14 @@ table.
        next occasion.
    * - Beats of a disabled stream while every buffer is in use
      - Taken and dropped. They stall the port only for the one cycle of
-       their occasion's first beat, or for three cycles when it follows, in
-       the next cycle, the beat that completes a buffer (section 3.4).
+       their occasion's first beat (section 3.4).
    * - Beat that needs a buffer in use
      - The port stalls until the buffer is freed (section 3.4).
-   * - Beat two occasions ahead of an enabled stream
-     - The port stalls until isolation or a core reset (section 3.4).
+   * - Stream enabled while it runs one occasion ahead
+     - Its occasion in progress and any occasion that a buffer already
+       holds without it are dropped. It joins at its next occasion beside
+       the same occasion of every other enabled stream, and that first beat
+       stalls until a buffer is free (section 3.4).
    * - RUN = 0 during an occasion
      - The tone port closes one cycle after RUN changes (a beat taken in
        that cycle is held) and no occasion starts. The running occasion
@@ -1257,8 +1298,9 @@ table.
      - After two pending summaries no occasion starts, then the tone port
        stalls when a beat needs a busy buffer.
    * - ``m_rpt_tready`` low during a core reset
-     - TVALID falls at the assertion whatever TREADY does. The presented
-       beat and the FIFO are lost, and TREADY is ignored until the next
+     - TVALID falls just after the second ``clk`` edge after the pin falls,
+       whatever TREADY does. A beat taken at that edge counts as sent. The
+       presented beat and the FIFO are lost, and TREADY is ignored until the next
        beat, which needs a new occasion. The packet is torn (section 4.3).
    * - ``m_rpt_tready`` low during an AXI4-Lite reset
      - No effect on the report stream.

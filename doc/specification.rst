@@ -870,7 +870,11 @@ register values) for the IDFT_WIDTH set in ``prach_corr``.
 ``clk`` at 941 ps and ``axil_clk`` at 1882 ps from one process with rising
 edges aligned, checks every report beat (64 bits and TLAST) in order, checks
 the pass-through bus in every cycle, and prints ``BENCH PASS`` only when it
-has made checks and found no error. Its runs are selected with ``+test=`` as
+has made checks and found no error. In every run it also checks that the
+handshake outputs (AWREADY, WREADY, ARREADY, BVALID, RVALID,
+``s_tone_tready`` and ``m_rpt_tvalid``) change only in the time step of a
+rising edge of their own clock. The AXI4-Lite outputs are exempt while
+``axil_rst_n`` is asserted, and all of them while ``test_mode`` is 1. Its runs are selected with ``+test=`` as
 listed in the next table.
 
 ====================  ===========================================================
@@ -891,6 +895,8 @@ Run                   Checks
                       occasion, summaries in order.
 ``registers``         Reset values, unmapped and read-only addresses, byte
                       strobes, channel order, COMMIT, clears, BIST refusal.
+                      AXI4-Lite readies at each reset's release, and low
+                      while the reset is held with ``test_mode`` at 1.
 ``bist``              BIST on an idle block, refused during an occasion and
                       with tones received, then eight runs with memory faults
                       and a clean run.
@@ -908,6 +914,18 @@ Run                   Checks
 ``interleave``        Streams skewed by one occasion, port stalls, no deadlock.
 ``threshold``         Noise sum formed by the bench, factors that put the
                       threshold at a window peak, one new factor an occasion.
+``join_ahead``        Stream 1 sends its occasion 0 and the start of occasion 1
+                      while disabled, is enabled while stream 0 sends its
+                      occasion 0 and then runs one occasion ahead. Occasions 0
+                      and 1 must report stream 0 alone, each later occasion n
+                      stream 0's and stream 1's occasion n (model case
+                      ``join_ahead``).
+``reset_async``       ``rst_n`` alone at eight offsets between clock edges, 3 ps
+                      to 1.88 ns after an ``axil_clk`` edge, with a read and a
+                      write in flight, tones sent and report beats waiting.
+                      One response for each request whose handshakes the
+                      master saw at the edge, none for another. The first
+                      occasion after each reset is exact.
 ====================  ===========================================================
 
 ``signoff`` runs them as 12 simulations, listed in the next table. A
@@ -917,17 +935,17 @@ simulation with several runs starts each from both resets.
 Sim  ``+test=``
 ===  ==========================================================
 1    ``workload``
-2    ``registers``
+2    ``registers,reset_axil``
 3    ``shift_change,enable_change,single_stream``
 4    ``framing,last_stream,multi_window``
 5    ``backpressure,threshold_edge``
 6    ``bist``
-7    ``commit``
+7    ``commit,power``
 8    ``reset_core``
-9    ``reset_axil``
-10   ``reset_min`` with ``+seed=7``
-11   ``power``
-12   ``interleave,threshold``
+9    ``reset_min`` with ``+seed=7``
+10   ``interleave,threshold``
+11   ``join_ahead``
+12   ``reset_async``
 ===  ==========================================================
 
 The ``workload`` run gives the activity for power and the throughput figure

@@ -45,8 +45,8 @@ class Occasion:
 
     def __init__(self, roots, shifts=None, enable=ALL_STREAMS, length=32, count=8, reports=None,
                  factors=None, noise=2000.0, levels=(-3.0, 0.0), preambles=(), commit=True,
-                 order="interleave", last_stream=None, send_disabled=False, faults=(), tone_override=None,
-                 edges=None):
+                 order="interleave", last_stream=None, send_disabled=False, also_send=0, faults=(),
+                 tone_override=None, edges=None):
         self.roots = list(roots)
         self.shifts = list(shifts) if shifts is not None else [model.natural_shift(u) for u in roots]
         self.enable = enable
@@ -61,6 +61,7 @@ class Occasion:
         self.order = order
         self.last_stream = last_stream
         self.send_disabled = send_disabled
+        self.also_send = also_send
         self.faults = list(faults)
         self.tone_override = tone_override
         self.edges = edges
@@ -144,7 +145,7 @@ def build_beats(rng, occasions):
         for stream in range(model.STREAMS):
             enabled = (occasion.enable >> stream) & 1
             tones = stream_tones(rng, occasion, stream)
-            if not enabled and not occasion.send_disabled:
+            if not enabled and not occasion.send_disabled and not (occasion.also_send >> stream) & 1:
                 continue
             if stream in carried:
                 continue
@@ -351,6 +352,54 @@ def case_threshold_edge(rng):
     ]
 
 
+def case_join_ahead(rng):
+    """Stream 1 sends while disabled in occasions 0 and 1, enabled from occasion 2.
+
+    Each occasion plants its preamble at its own lag, so that a buffer holding stream 1's occasion n + 1
+    beside stream 0's occasion n reports peaks at two lags.
+    """
+    occasions = []
+    for index in range(5):
+        occasions.append(Occasion(roots=[29], enable=0x1 if index < 2 else 0x3, length=16, count=16, factors=[0],
+                                  noise=1200.0 + 300.0 * index, also_send=0x2, commit=index in (0, 2),
+                                  preambles=[Preamble(0, 20 + 45 * index, 0, 2500.0)]))
+    return occasions
+
+
+# ----------------------------------------------------------------------------
+# Join cases
+# ----------------------------------------------------------------------------
+# Every block holds 70 beats of each sent stream, and its enables name the
+# streams that the occasion must sum. The bench sends the blocks' beats in its
+# own order and expects only the groups of the occasions that start.
+
+def join_blocks(sent, enables, seed_lag):
+    """One-root occasions with all windows reported, one preamble lag per block."""
+    return [Occasion(roots=[29], enable=enable, length=16, count=16, factors=[0], noise=1000.0 + 250.0 * index,
+                     also_send=sent, preambles=[Preamble(0, (seed_lag + 37 * index) % 256, 0, 2500.0)])
+            for index, enable in enumerate(enables)]
+
+
+def case_join_reserve(rng):
+    """Streams 0 and 1; stream 1 joins one occasion ahead of stream 0."""
+    return join_blocks(0x3, [0x1, 0x1, 0x3, 0x3], 11)
+
+
+def case_join_reserve_skip(rng):
+    """Streams 0 and 1; stream 0 is removed while its occasion is kept."""
+    return join_blocks(0x3, [0x1, 0x1, 0x3, 0x2, 0x2], 23)
+
+
+def case_enable_after_idle(rng):
+    """Streams 0 to 4; no stream enabled for four occasions, then 0, 1, 3 and 4."""
+    return join_blocks(0x1F, [0x0, 0x0, 0x0, 0x0, 0x11, 0x1B, 0x1B], 41)
+
+
+def case_join_reset(rng):
+    """Streams 0 and 1; core reset while stream 1, just enabled, runs ahead."""
+    return join_blocks(0x3, [0x1, 0x1, 0x3, 0x3, 0x3], 59)
+
+
 # name, builder, seed, occasions with m_rpt_tready held low
 CASES = [
     ("workload", case_workload, 101, 0),
@@ -362,6 +411,11 @@ CASES = [
     ("multi_window", case_multi_window, 107, 0),
     ("backpressure", case_backpressure, 108, 2),
     ("threshold_edge", case_threshold_edge, 109, 0),
+    ("join_ahead", case_join_ahead, 110, 0),
+    ("join_reserve", case_join_reserve, 111, 0),
+    ("join_reserve_skip", case_join_reserve_skip, 112, 0),
+    ("enable_after_idle", case_enable_after_idle, 113, 0),
+    ("join_reset", case_join_reset, 114, 0),
 ]
 
 RELEASE_DELAY = 8000

@@ -842,6 +842,9 @@ module prach_top (
     .drop_count            (drop_count)
   );
 
+  // TVALID falls just after the edge at which the synchronized core reset
+  // asserts, one edge before the FIFO is cleared, so a beat taken at that
+  // edge is seen taken by both sides.
   assign m_rpt_tvalid = report_out_valid & core_reset_n;
 
 endmodule

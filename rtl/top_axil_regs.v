@@ -142,8 +142,9 @@ module top_axil_regs (
   // --------------------------------------------------------------------------
   // Ports
   // --------------------------------------------------------------------------
-  // Readies are forced low straight from either synchronized reset, which
-  // asserts asynchronously, so no request is taken in the cycle a reset starts.
+  // Readies and valids are gated by the axil_clk copies of the resets, which
+  // are registers, so a port closes just after the edge at which a copy
+  // asserts, and the master and the slave see a transfer at that edge alike.
   wire axil_open = axil_reset_n & axil_core_reset_n;
 
   assign s_axil_awready = aw_empty & axil_open;
@@ -177,13 +178,18 @@ module top_axil_regs (
                     | aw_word == ADDRESS_FRAMING_ERROR
                     | aw_word == ADDRESS_POWER_STATUS_CLEAR;
 
-  wire write_ready  = ~aw_empty & ~w_empty & ~b_valid & ~request;
-  wire write_local  = write_ready & ~write_core;
-  wire write_forward  = write_ready & write_core & axil_core_reset_n & ~request_ack;
-  wire write_refuse = write_ready & write_core & ~axil_core_reset_n;
-  wire write_abort  = request & ~axil_core_reset_n;
-  wire write_answer = request & axil_core_reset_n & request_ack;
-  wire write_done   = write_local | write_refuse | write_abort | write_answer;
+  // The clk copy of the core reset leads the axil_clk copy by up to two clk
+  // edges. Both close the core, so that a request never outlasts a short core
+  // reset and is then performed by the core and answered SLVERR.
+  wire core_open     = axil_core_reset_n & core_reset_n;
+
+  wire write_ready   = ~aw_empty & ~w_empty & ~b_valid & ~request;
+  wire write_local   = write_ready & ~write_core;
+  wire write_forward = write_ready & write_core & core_open & ~request_ack;
+  wire write_refuse  = write_ready & write_core & ~core_open;
+  wire write_abort   = request & ~core_open;
+  wire write_answer  = request & core_open & request_ack;
+  wire write_done    = write_local | write_refuse | write_abort | write_answer;
 
   reg  [1:0] write_response;
 
@@ -375,7 +381,7 @@ module top_axil_regs (
   end
 
   wire read_ready  = ~ar_empty & ~r_valid;
-  wire read_failed = ~read_mapped | (read_core & ~axil_core_reset_n);
+  wire read_failed = ~read_mapped | (read_core & ~core_open);
 
   always @(posedge axil_clk) begin
     if (ar_accept)

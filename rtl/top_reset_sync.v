@@ -12,6 +12,11 @@ module top_reset_sync (
   output wire axil_core_reset_n
 );
 
+  // Each pin is sampled as data and never clears a flop, so that a copy
+  // asserts at an edge of its clock as it releases: the port gates and every
+  // synchronous-reset register then see a timed signal, and a transfer at an
+  // edge is seen alike by the block and its partner.
+
   // --------------------------------------------------------------------------
   // Core reset in the clk domain
   // --------------------------------------------------------------------------
@@ -19,8 +24,8 @@ module top_reset_sync (
     .STAGES      (2)
   ) u_core_sync (
     .clk         (clk),
-    .reset_n     (rst_n),
-    .data_in     (1'b1),
+    .reset_n     (1'b1),
+    .data_in     (rst_n),
     .bypass_data (rst_n),
     .test_mode   (test_mode),
     .data_out    (core_reset_n)
@@ -33,8 +38,8 @@ module top_reset_sync (
     .STAGES      (2)
   ) u_axil_sync (
     .clk         (axil_clk),
-    .reset_n     (axil_rst_n),
-    .data_in     (1'b1),
+    .reset_n     (1'b1),
+    .data_in     (axil_rst_n),
     .bypass_data (axil_rst_n),
     .test_mode   (test_mode),
     .data_out    (axil_reset_n)
@@ -43,18 +48,14 @@ module top_reset_sync (
   // --------------------------------------------------------------------------
   // Core reset in the axil_clk domain
   // --------------------------------------------------------------------------
-  // Released two axil_clk edges after rst_n rises, so never before the clk
-  // domain copy: the register interface stops taking requests for the core
-  // until the core has left reset.
-  prach_sync #(
-    .STAGES      (2)
-  ) u_axil_core_sync (
-    .clk         (axil_clk),
-    .reset_n     (rst_n),
-    .data_in     (1'b1),
-    .bypass_data (rst_n),
-    .test_mode   (test_mode),
-    .data_out    (axil_core_reset_n)
-  );
+  // The clk copy registered at each axil_clk edge, so it asserts and releases
+  // at the first axil_clk edge after the clk copy does: the register interface
+  // takes no request for the core until the core has left reset.
+  reg axil_core_reset_q;
+
+  always @(posedge axil_clk)
+    axil_core_reset_q <= core_reset_n;
+
+  assign axil_core_reset_n = test_mode ? rst_n : axil_core_reset_q;
 
 endmodule

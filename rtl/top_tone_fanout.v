@@ -103,8 +103,9 @@ module top_tone_fanout (
   reg         skid_last;
 
   // Ready is also gated by the isolation state and by the synchronized core
-  // reset directly, so that the port closes in the very cycle the clamps close
-  // or the reset asserts, and a beat counts as accepted exactly when the
+  // reset, both registers, so that the port closes just after the edge at
+  // which the clamps close or the reset asserts. A beat taken at that edge
+  // is held through the reset, and one counts as accepted exactly when the
   // source sees it taken.
   wire        port_ready      = ready & partitions_on & reset_n;
   wire        accept_in       = s_tone_tvalid & port_ready;
@@ -166,8 +167,14 @@ module top_tone_fanout (
   reg  [1:0]  state_b;
   reg  [4:0]  age_a;
   reg  [4:0]  age_b;
-  reg         fill_pointer;
+  reg  [2:0]  tag_a;
+  reg  [2:0]  tag_b;
+  reg         open_pointer;
   reg         issue_pointer;
+  reg  [2:0]  latest;
+  reg  [2:0]  frontier;
+  reg         reserved;
+  wire [95:0] occasion;
 
   reg  [31:0] latched_enable_a;
   reg  [31:0] latched_enable_b;
@@ -176,19 +183,21 @@ module top_tone_fanout (
   // Held beat lookup
   // --------------------------------------------------------------------------
   reg  [6:0]  held_count;
+  reg  [2:0]  held_occasion;
 
   always @(*) begin : held_lookup
     integer stream;
-    held_count = 7'd0;
-    for (stream = 0; stream < 32; stream = stream + 1)
-      held_count = held_count | (beat_count[7*stream+:7] & {7{hold_stream[stream]}});
+    held_count    = 7'd0;
+    held_occasion = 3'd0;
+    for (stream = 0; stream < 32; stream = stream + 1) begin
+      held_count    = held_count    | (beat_count[7*stream+:7] & {7{hold_stream[stream]}});
+      held_occasion = held_occasion | (occasion[3*stream+:3]   & {3{hold_stream[stream]}});
+    end
   end
 
   wire        held_draining    = |(hold_stream & draining);
   wire        held_writing     = |(hold_stream & writing);
   wire        held_target      = |(hold_stream & target);
-  wire        held_done_a      = |(hold_stream & done_a);
-  wire        held_done_b      = |(hold_stream & done_b);
   wire        held_committed   = |(hold_stream & committed_stream_enable);
   wire        held_enabled_a   = |(hold_stream & latched_enable_a);
   wire        held_enabled_b   = |(hold_stream & latched_enable_b);
@@ -201,18 +210,92 @@ module top_tone_fanout (
   // --------------------------------------------------------------------------
   // Target choice at a stream's first beat
   // --------------------------------------------------------------------------
-  // A stream goes to the oldest buffer still filling in which it has not
-  // finished; the done bits of a buffer are cleared when it completes.
-  wire        done_fill      = fill_pointer ? held_done_b : held_done_a;
-  wire        done_both      = held_done_a & held_done_b;
-  wire        start_target   = done_fill ? ~fill_pointer : fill_pointer;
-  wire [1:0]  start_state    = start_target ? state_b : state_a;
-  wire        start_latched  = start_target ? held_enabled_b : held_enabled_a;
-  wire        start_enabled  = (start_state == BUFFER_OPEN) ? start_latched : held_committed;
-  wire        start_writable = (start_state == BUFFER_FREE) | (start_state == BUFFER_OPEN);
-  wire        start_blocked  = start_enabled & (~start_writable | done_both);
-  wire        start_writes   = start_enabled & ~start_blocked;
-  wire        start_opens    = start_writes & (start_state == BUFFER_FREE);
+  // Occasions are numbered modulo 8 in each stream, and the source keeps every
+  // stream within one occasion of every other, so all numbers compared here
+  // lie within three of each other. A first beat joins the open buffer that
+  // holds its occasion. Otherwise the occasion is new if it is not behind the
+  // frontier, the next occasion to open, and a stream that the committed set
+  // enables opens it.
+  wire [2:0]  held_lead      = held_occasion - frontier;
+  wire [2:0]  held_previous  = held_occasion - 3'd1;
+  wire        open_a         = state_a == BUFFER_OPEN;
+  wire        open_b         = state_b == BUFFER_OPEN;
+  wire        hit_a          = open_a & (tag_a == held_occasion);
+  wire        hit_b          = open_b & (tag_b == held_occasion);
+  wire        hit            = hit_a | hit_b;
+  wire        hit_latched    = hit_b ? held_enabled_b : held_enabled_a;
+  wire        behind         = held_lead[2];
+  wire        lead_zero      = held_lead == 3'd0;
+  wire        lead_one       = held_lead == 3'd1;
+  wire        lead_far       = ~held_lead[2] & held_lead[1];
+  wire [1:0]  open_state     = open_pointer ? state_b : state_a;
+  wire        both_free      = (state_a == BUFFER_FREE) & (state_b == BUFFER_FREE);
+
+  // A stream that has begun or passed an occasion is left out of the enables
+  // latched for it, so that a stream enabled while it runs ahead joins at its
+  // next occasion.
+  reg  [31:0] passed_held;
+  reg  [31:0] waiting_previous;
+  reg  [31:0] waiting_frontier;
+
+  always @(*) begin : stream_compare
+    integer   stream;
+    reg [2:0] lead;
+    for (stream = 0; stream < 32; stream = stream + 1) begin
+      lead                     = occasion[3*stream+:3] - held_occasion;
+      passed_held[stream]      = (~lead[2] & (lead != 3'd0)) | ((lead == 3'd0) & ~first_beat[stream]);
+      waiting_previous[stream] = (occasion[3*stream+:3] == held_previous) & first_beat[stream] & ~draining[stream];
+      waiting_frontier[stream] = (occasion[3*stream+:3] == frontier)      & first_beat[stream] & ~draining[stream];
+    end
+  end
+
+  // An enabled stream one occasion ahead of the frontier, while another
+  // enabled stream has still to begin the frontier occasion, opens the second
+  // buffer and reserves the first for that occasion. The buffers then open
+  // out of time order but in occasion order, which the issue order follows.
+  wire        waiting        = |(waiting_previous & committed_stream_enable);
+  wire        frontier_owed  = |(waiting_frontier & committed_stream_enable);
+
+  reg         start_target;
+  reg         start_writes;
+  reg         start_opens;
+  reg         start_blocked;
+  reg         start_reserves;
+  reg         start_fills;
+
+  always @(*) begin
+    start_target   = open_pointer;
+    start_writes   = 1'b0;
+    start_opens    = 1'b0;
+    start_blocked  = 1'b0;
+    start_reserves = 1'b0;
+    start_fills    = 1'b0;
+    if (hit) begin
+      start_target = hit_b;
+      start_writes = hit_latched;
+    end else if (behind | ~held_committed) begin
+      start_writes = 1'b0;
+    end else if (reserved) begin
+      // Frontier occasion into the reserved buffer, the one after it opened
+      if (lead_zero) begin
+        start_writes = 1'b1;
+        start_opens  = 1'b1;
+        start_fills  = 1'b1;
+      end else if (~lead_one) begin
+        start_blocked = 1'b1;
+      end
+    end else if (~lead_zero & waiting) begin
+      start_target   = ~open_pointer;
+      start_blocked  = ~both_free;
+      start_writes   = both_free;
+      start_opens    = both_free;
+      start_reserves = both_free;
+    end else begin
+      start_blocked = open_state != BUFFER_FREE;
+      start_writes  = open_state == BUFFER_FREE;
+      start_opens   = open_state == BUFFER_FREE;
+    end
+  end
 
   // The choice is registered and the first beat of a stream is taken one
   // cycle later, which keeps the lookup out of the ready and state-update
@@ -223,6 +306,9 @@ module top_tone_fanout (
   reg         decided_writes;
   reg         decided_opens;
   reg         decided_blocked;
+  reg         decided_reserves;
+  reg         decided_fills;
+  reg         decided_far;
   reg  [31:0] decided_enable;
 
   wire        deciding = hold_valid & port_open & beat_first & ~held_draining & ~decided;
@@ -238,7 +324,7 @@ module top_tone_fanout (
   wire        beat_dropped = beat_taken & ~held_draining & ~beat_writes;
   wire [1:0]  target_state = beat_target ? state_b : state_a;
   wire        target_open  = (target_state == BUFFER_OPEN) | (beat_first & decided_opens);
-  wire        mark_done    = beat_taken & stream_end & ~held_draining & target_open;
+  wire        mark_done    = beat_taken & stream_end & beat_writes & target_open;
   wire        mark_error   = beat_taken & stream_end & beat_error & beat_writes;
   wire        opens_a      = beat_taken & beat_first & ~held_draining & decided_opens & ~decided_target;
   wire        opens_b      = beat_taken & beat_first & ~held_draining & decided_opens & decided_target;
@@ -251,11 +337,14 @@ module top_tone_fanout (
   end
 
   always @(posedge clk) begin
-    decided_target  <= start_target;
-    decided_writes  <= start_writes;
-    decided_opens   <= start_opens;
-    decided_blocked <= start_blocked;
-    decided_enable  <= committed_stream_enable;
+    decided_target   <= start_target;
+    decided_writes   <= start_writes;
+    decided_opens    <= start_opens;
+    decided_blocked  <= start_blocked;
+    decided_reserves <= start_reserves;
+    decided_fills    <= start_fills;
+    decided_far      <= lead_far & ~reserved & ~hit & ~start_opens;
+    decided_enable   <= committed_stream_enable & ~passed_held;
   end
 
   assign advance = beat_taken;
@@ -295,16 +384,11 @@ module top_tone_fanout (
   // alone keeps them, and no beat is accepted while the core reset is
   // asserted.
   //
-  // A core reset or an isolation tears every occasion still filling. In its
-  // first cycle, while the buffer state is still valid, each stream adds to
-  // its discard count the torn occasions it has not finished: each open
-  // buffer that enables it and that it has not completed, and its current
-  // occasion if it is passing one without writing. A stream discards beats
-  // while its count is nonzero, one less at each occasion end, so every
-  // stream rejoins at the first occasion that no stream had begun.
+  // A core reset or an isolation tears every occasion still filling. Each
+  // stream then discards every occasion up to the latest that any stream has
+  // begun, counted from its own occasion number, and all streams rejoin at
+  // the first occasion that no stream had begun.
   wire        torn   = ~reset_n | ~partitions_on;
-  wire        open_a = state_a == BUFFER_OPEN;
-  wire        open_b = state_b == BUFFER_OPEN;
 
   genvar stream;
   generate
@@ -313,14 +397,12 @@ module top_tone_fanout (
       reg        start;
       reg        ending;
       reg  [1:0] discard;
+      reg  [2:0] number;
       reg        write;
       reg        buffer;
 
       wire       taken   = beat_taken & hold_stream[stream];
-      wire       owes_a  = open_a & latched_enable_a[stream] & ~done_a[stream];
-      wire       owes_b  = open_b & latched_enable_b[stream] & ~done_b[stream];
-      wire       passing = (count != 7'd0) & ~write & (discard == 2'd0);
-      wire [2:0] owed    = {1'b0, discard} + {2'd0, owes_a} + {2'd0, owes_b} + {2'd0, passing};
+      wire [2:0] owed    = latest + 3'd1 - number;
 
       always @(posedge clk) begin
         if (!position_reset_n) begin
@@ -328,10 +410,13 @@ module top_tone_fanout (
           start   <= 1'b1;
           ending  <= 1'b0;
           discard <= 2'd0;
+          number  <= 3'd0;
         end else if (taken) begin
           count  <= stream_end ? 7'd0 : held_count + 7'd1;
           start  <= stream_end;
           ending <= ~stream_end & (held_count == LAST_BEAT - 7'd1);
+          if (stream_end)
+            number <= number + 3'd1;
           if (stream_end & (discard != 2'd0))
             discard <= discard - 2'd1;
         end else if (torn) begin
@@ -354,6 +439,7 @@ module top_tone_fanout (
       end
 
       assign beat_count[7*stream+:7] = count;
+      assign occasion[3*stream+:3]   = number;
       assign first_beat[stream]      = start;
       assign final_beat[stream]      = ending;
       assign draining[stream]        = discard != 2'd0;
@@ -361,6 +447,49 @@ module top_tone_fanout (
       assign target[stream]          = buffer;
     end
   endgenerate
+
+  // --------------------------------------------------------------------------
+  // Occasion frontier
+  // --------------------------------------------------------------------------
+  // latest is the newest occasion that any stream has begun, frontier the
+  // next occasion to open. Like the positions they survive a core reset
+  // alone, and a tear moves the frontier past every begun occasion.
+  wire        first_taken   = beat_taken & beat_first;
+  wire [2:0]  latest_lead   = held_occasion - latest;
+  wire        skip_reserved = reserved & ~frontier_owed & ~decided;
+
+  always @(posedge clk) begin
+    if (!position_reset_n) begin
+      latest   <= 3'd7;
+      frontier <= 3'd0;
+      reserved <= 1'b0;
+    end else if (torn) begin
+      frontier <= latest + 3'd1;
+      reserved <= 1'b0;
+    end else begin
+      if (first_taken & ~latest_lead[2] & (latest_lead != 3'd0))
+        latest <= held_occasion;
+      // Reserved occasion not begun by any enabled stream: skip it
+      if (skip_reserved) begin
+        frontier <= frontier + 3'd2;
+        reserved <= 1'b0;
+      end
+      if (first_taken & ~held_draining & decided_opens) begin
+        if (decided_reserves) begin
+          frontier <= held_occasion - 3'd1;
+          reserved <= 1'b1;
+        end else if (decided_fills) begin
+          frontier <= frontier + 3'd2;
+          reserved <= 1'b0;
+        end else begin
+          frontier <= held_occasion + 3'd1;
+        end
+      end
+      // Frontier two behind: every stream has ended the occasion before
+      if (first_taken & ~held_draining & decided_far)
+        frontier <= held_occasion - 3'd1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Buffer state update
@@ -375,7 +504,7 @@ module top_tone_fanout (
       framing_b     <= 32'd0;
       age_a         <= 5'd0;
       age_b         <= 5'd0;
-      fill_pointer  <= 1'b0;
+      open_pointer  <= 1'b0;
       issue_pointer <= 1'b0;
     end else begin
       if (mark_done & ~beat_target)
@@ -422,9 +551,14 @@ module top_tone_fanout (
       else if (age_b != WRITE_DELAY)
         age_b <= age_b + 5'd1;
 
-      if (complete_a | complete_b)
-        fill_pointer <= ~fill_pointer;
-      if (issue)
+      if (opens_a | opens_b)
+        open_pointer <= open_pointer ^ ~(decided_reserves | decided_fills);
+      if (opens_a)
+        tag_a <= held_occasion;
+      if (opens_b)
+        tag_b <= held_occasion;
+      // A skipped reservation passes its buffer in the issue order
+      if (issue | skip_reserved)
         issue_pointer <= ~issue_pointer;
     end
   end

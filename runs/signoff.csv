@@ -1,18 +1,18 @@
 name,figure,value
 prach_corr,bench_occasion_cycles,13312
-prach_corr,cell_area_um2,5596.87
+prach_corr,cell_area_um2,5588.5
 prach_corr,core_area_um2,18196.9
 prach_corr,die_area_um2,18796.3
 prach_corr,excepted_endpoints,12
-prach_corr,exceptions,8
-prach_corr,hold_slack_ns,0.006028
+prach_corr,exceptions,7
+prach_corr,hold_slack_ns,0.007972
 prach_corr,max_delays_ns,0.941
 prach_corr,period_ns,0.941
-prach_corr,power_mw,39.2259
-prach_corr,setup_slack_ns,0.008892
-prach_corr,synth_cells,42145
-prach_corr,timed_endpoints,39318
-prach_corr,wire_length_um,180148
+prach_corr,power_mw,39.1141
+prach_corr,setup_slack_ns,0.012111
+prach_corr,synth_cells,42153
+prach_corr,timed_endpoints,43881
+prach_corr,wire_length_um,180741
 prach_top,bench_occasion_cycles,13312
 prach_top,cell_area_um2,5691.8
 prach_top,core_area_um2,183053

@@ -293,7 +293,8 @@ proc offset_figures {group registers names mean limit} {
     return [list $low $high]
 }
 
-# Ports held by case analysis in every sign-off mode carry no timed path.
+# The func mode read here holds scan_en and test_mode by case analysis, so
+# they carry no timed path.
 set held_ports {scan_en test_mode}
 
 # ----------------------------------------------------------------------------

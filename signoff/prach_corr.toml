@@ -36,13 +36,30 @@ lib   = { slow = "build/macro_libs/fakeregfile_64x64.lib", typical = "build/macr
 # ------------------------------------------------------------------
 # The design's bench stands in the top, which reads prof_last, prof_root
 # and prof_parity only with prof_first. This bench drives prach_corr at its
-# own pins and checks the output stream framing at every lag.
+# own pins, checks the output stream framing at every lag and restarts
+# BIST at chosen operations of March C-. Gate-level simulation and mutants
+# repeat every run, so the restart runs are the shorter ones, about 20 s
+# at RTL. The later restart runs simulate up to 811 us, past the bench's
+# default watchdog of 200 us.
 [[extra_bench]]
 top       = "prach_corr_tb"
 files     = ["tb/prach_tb_memory.sv", "tb/prach_corr_tb.sv"]
 inc       = ["tb"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=framing +seed=1", "+test=framing +seed=2", "+test=reset +seed=3", "+test=bist +seed=4"]
+plusargs  = [
+    "+test=framing +seed=1",
+    "+test=framing +seed=2",
+    "+test=reset +seed=3",
+    "+test=bist +seed=4",
+    "+test=bist_restart +seed=1",
+    "+test=bist_restart +seed=2",
+    "+test=bist_restart +seed=3",
+    "+test=bist_restart_twice +seed=1 +watchdog_us=4000",
+    "+test=bist_restart_reset +seed=1 +watchdog_us=4000",
+    "+test=bist_restart_done +seed=1 +watchdog_us=4000",
+    "+test=bist_restart_held +seed=1 +watchdog_us=4000",
+    "+test=bist_restart_fault +seed=1 +watchdog_us=4000",
+]
 
 # ------------------------------------------------------------------
 # Implementation files

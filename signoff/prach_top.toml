@@ -80,14 +80,13 @@ lib  = { slow = "$corr_views/prach_corr_slow.lib", typical = "$corr_views/prach_
 # ------------------------------------------------------------------
 # Asynchronous inputs
 # ------------------------------------------------------------------
-# In the functional and BIST modes each reset reaches only the asynchronous
-# pins of its synchronizer, and power-good only its synchronizer's first
-# stage.
+# In the functional and BIST modes each reset and power-good reach only the
+# data pin of their synchronizer's first stage.
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["rst_n", "axil_rst_n"]
 modes  = ["func", "mbist"]
-reason = "core and AXI4-Lite resets from outside, asserted asynchronously and released through two-flop synchronizers"
+reason = "core and AXI4-Lite resets from outside, asynchronous in assertion and release, each sampled as data by a two-flop synchronizer in its clock domain that clears no flop, so the logic sees both edges of each reset only at clock edges"
 
 [[crossing]]
 scheme = "synchroniser"

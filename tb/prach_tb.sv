@@ -158,6 +158,13 @@ module prach_tb;
   // Both clocks come from one process, so their rising edges fall in one time
   // step. Inputs change at the falling edge of clk and outputs are sampled
   // there, which keeps the bench free of races with either clock.
+  realtime clk_rise_time         = -1.0;
+  realtime axil_rise_time        = -1.0;
+  int      core_reset_clk_edges  = 0;
+  int      core_reset_axil_edges = 0;
+  int      axil_reset_axil_edges = 0;
+  bit      core_started          = 1'b0;
+
   initial begin
     clock_setup();
     clk      = 1'b0;
@@ -165,6 +172,15 @@ module prach_tb;
     cycle    = 0;
     #(clk_low);
     forever begin
+      // Edge times and rising edges met by the core reset
+      clk_rise_time        = $realtime;
+      core_reset_clk_edges = rst_n ? 0 : core_reset_clk_edges + 1;
+      core_started         = core_started | (core_reset_clk_edges > 1);
+      if (!axil_clk) begin
+        axil_rise_time        = $realtime;
+        core_reset_axil_edges = rst_n ? 0 : core_reset_axil_edges + 1;
+        axil_reset_axil_edges = axil_rst_n ? 0 : axil_reset_axil_edges + 1;
+      end
       clk      = 1'b1;
       axil_clk = ~axil_clk;
       cycle    = cycle + 1;
@@ -292,7 +308,14 @@ module prach_tb;
         s_tone_tvalid = 1'b0;
       end
     end
-    if (tone_holding && s_tone_tready === 1'b1) begin
+  end
+
+  // The beat counts as taken by TREADY 1 ps before the rising edge, which is
+  // the port as the block sees it at the edge, also when a reset falls
+  // between the falling edge and the rising one.
+  always @(negedge clk) begin
+    #(clk_low - 0.001);
+    if (tone_holding && s_tone_tvalid && s_tone_tready === 1'b1) begin
       void'(tone_queue.pop_front());
       tone_holding = 1'b0;
     end
@@ -355,11 +378,11 @@ module prach_tb;
         fail($sformatf("report: held beat changed from %0h to %0h", rpt_held_beat, {m_rpt_tlast, m_rpt_tdata}));
     end
 
-    // Reset closes the port
-    if (!rst_n) begin
+    // Reset closes the port at the second clk edge it meets
+    if (!rst_n && core_reset_clk_edges > 1) begin
       checks++;
       if (m_rpt_tvalid !== 1'b0)
-        fail("report: TVALID high while rst_n is asserted");
+        fail("report: TVALID high after a clk edge in the core reset");
     end
 
     case (rpt_ready_mode)
@@ -368,11 +391,13 @@ module prach_tb;
       default:      m_rpt_tready = 1'b0;
     endcase
 
-    rpt_held_valid = m_rpt_tvalid && !m_rpt_tready;
+    // Before the synchronized core reset first asserts, the report port is
+    // unknown and carries no beat.
+    rpt_held_valid = core_started && m_rpt_tvalid && !m_rpt_tready;
     rpt_held_beat  = {m_rpt_tlast, m_rpt_tdata};
     rpt_held_epoch = core_reset_epoch;
 
-    if (m_rpt_tvalid === 1'b1 && m_rpt_tready)
+    if (core_started && m_rpt_tvalid === 1'b1 && m_rpt_tready)
       receive_report(m_rpt_tdata, m_rpt_tlast);
   end
 
@@ -648,23 +673,24 @@ module prach_tb;
   always @(negedge clk) begin
     #0.05;
 
-    // Readies closed while either reset is asserted, valids during the AXI4-Lite reset
-    if (!rst_n || !axil_rst_n) begin
+    // Readies and valids closed from the second edge of their clock in a
+    // reset, valids in the AXI4-Lite reset only
+    if ((!rst_n && core_reset_axil_edges > 1) || (!axil_rst_n && axil_reset_axil_edges > 1)) begin
       checks++;
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
         fail($sformatf("AXI4-Lite ready high during reset (rst_n %0b axil_rst_n %0b): aw %0b w %0b ar %0b",
                        rst_n, axil_rst_n, s_axil_awready, s_axil_wready, s_axil_arready));
     end
-    if (!axil_rst_n) begin
+    if (!axil_rst_n && axil_reset_axil_edges > 1) begin
       checks++;
       if (s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
         fail($sformatf("AXI4-Lite valid high during the AXI4-Lite reset: b %0b r %0b", s_axil_bvalid,
                        s_axil_rvalid));
     end
-    if (!rst_n) begin
+    if (!rst_n && core_reset_clk_edges > 1) begin
       checks++;
       if (s_tone_tready !== 1'b0)
-        fail("tone: TREADY high while rst_n is asserted");
+        fail("tone: TREADY high after a clk edge in the core reset");
     end
     if (isolation_known && rst_n) begin
       checks++;
@@ -696,6 +722,168 @@ module prach_tb;
       mon_epoch  = axil_reset_epoch;
     end
   end
+
+  // ==========================================================================
+  // Handshake outputs at clock edges
+  // ==========================================================================
+  // A partner that the core reset does not reset samples these outputs at
+  // its own rising edges, so each may change only in the time step of such
+  // an edge. The AXI4-Lite outputs are let go while axil_rst_n is asserted,
+  // because the master is reset with it, and all of them with test_mode at
+  // 1, where the resets bypass their synchronizers.
+  bit edge_monitor_on = 1'b0;
+
+  function automatic void edge_change(string port, bit axil_port, logic value);
+    realtime edge_time = axil_port ? axil_rise_time : clk_rise_time;
+    if (!edge_monitor_on || test_mode !== 1'b0 || (axil_port && axil_rst_n !== 1'b1))
+      return;
+    checks++;
+    if ($realtime != edge_time)
+      fail($sformatf("%0s changed to %0b at %0.3f ns, %0.0f ps after the last rising %0s edge (rst_n %0b)",
+                     port, value, $realtime, 1000.0 * ($realtime - edge_time), axil_port ? "axil_clk" : "clk",
+                     rst_n));
+  endfunction
+
+  always @(s_axil_awready) edge_change("AWREADY",       1'b1, s_axil_awready);
+  always @(s_axil_wready)  edge_change("WREADY",        1'b1, s_axil_wready);
+  always @(s_axil_arready) edge_change("ARREADY",       1'b1, s_axil_arready);
+  always @(s_axil_bvalid)  edge_change("BVALID",        1'b1, s_axil_bvalid);
+  always @(s_axil_rvalid)  edge_change("RVALID",        1'b1, s_axil_rvalid);
+  always @(s_tone_tready)  edge_change("s_tone_tready", 1'b0, s_tone_tready);
+  always @(m_rpt_tvalid)   edge_change("m_rpt_tvalid",  1'b0, m_rpt_tvalid);
+
+  // ==========================================================================
+  // Free-running AXI4-Lite master
+  // ==========================================================================
+  // Keeps one write and one read in flight at once while free_master_on is
+  // set, and issues the next request as soon as a response is taken. It
+  // drives at the falling clk edge before each axil_clk edge, as the main
+  // master does, but takes handshakes from the ports 1 ps before the edge.
+  // Every request whose handshakes it saw must get one response, and no
+  // response may come for another.
+  bit          free_master_on   = 1'b0;
+  bit          free_write_busy  = 1'b0;
+  bit          free_read_busy   = 1'b0;
+  bit          free_aw_taken    = 1'b0;
+  bit          free_w_taken     = 1'b0;
+  bit          free_ar_taken    = 1'b0;
+  logic [11:0] free_write_address;
+  logic [11:0] free_read_address;
+  int          free_write_wait  = 0;
+  int          free_read_wait   = 0;
+  int          free_writes_done = 0;
+  int          free_reads_done  = 0;
+
+  initial forever begin
+    axil_step();
+    if (free_master_on || free_write_busy || free_read_busy) begin
+      // New requests: a staged and a core-domain register on each channel
+      if (free_master_on && !free_write_busy) begin
+        free_write_busy    = 1'b1;
+        free_write_address = ($urandom % 2) ? ADDR_ROOT_INDEX : ADDR_FRAMING_ERROR;
+        s_axil_awaddr      = free_write_address;
+        s_axil_wdata       = free_write_address == ADDR_ROOT_INDEX ? $urandom : 32'h0;
+        s_axil_wstrb       = 4'hF;
+        free_write_wait    = 0;
+      end
+      if (free_master_on && !free_read_busy) begin
+        free_read_busy    = 1'b1;
+        free_read_address = ($urandom % 2) ? ADDR_ID : ADDR_OCCASION_COUNT;
+        s_axil_araddr     = free_read_address;
+        free_read_wait    = 0;
+      end
+      s_axil_awvalid = free_write_busy && !free_aw_taken;
+      s_axil_wvalid  = free_write_busy && !free_w_taken;
+      s_axil_bready  = free_aw_taken && free_w_taken && ($urandom % 3) != 0;
+      s_axil_arvalid = free_read_busy && !free_ar_taken;
+      s_axil_rready  = free_ar_taken && ($urandom % 3) != 0;
+
+      #(clk_low - 0.001);
+
+      // Responses, against the requests taken before this edge
+      if (s_axil_bvalid === 1'b1) begin
+        checks++;
+        if (!(free_aw_taken && free_w_taken))
+          fail($sformatf("free master: BVALID with no write taken (AW %0b W %0b)", free_aw_taken, free_w_taken));
+        else if (s_axil_bready) begin
+          if (s_axil_bresp !== OKAY && !(s_axil_bresp === SLVERR && free_write_address == ADDR_FRAMING_ERROR))
+            fail($sformatf("free master: write of %03h answered %0d", free_write_address, s_axil_bresp));
+          free_write_busy = 1'b0;
+          free_aw_taken   = 1'b0;
+          free_w_taken    = 1'b0;
+          free_writes_done++;
+        end
+      end
+      if (s_axil_rvalid === 1'b1) begin
+        checks++;
+        if (!free_ar_taken)
+          fail("free master: RVALID with no read taken");
+        else if (s_axil_rready) begin
+          if (free_read_address == ADDR_ID && (s_axil_rresp !== OKAY || s_axil_rdata !== ID_VALUE))
+            fail($sformatf("free master: ID read answered %0d with %08h", s_axil_rresp, s_axil_rdata));
+          if (free_read_address != ADDR_ID && s_axil_rresp !== OKAY && s_axil_rresp !== SLVERR)
+            fail($sformatf("free master: read of %03h answered %0d", free_read_address, s_axil_rresp));
+          free_read_busy = 1'b0;
+          free_ar_taken  = 1'b0;
+          free_reads_done++;
+        end
+      end
+
+      // Handshakes at this edge
+      if (s_axil_awvalid && s_axil_awready === 1'b1)
+        free_aw_taken = 1'b1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1)
+        free_w_taken = 1'b1;
+      if (s_axil_arvalid && s_axil_arready === 1'b1)
+        free_ar_taken = 1'b1;
+
+      // Each request answered within a bound, counted while both resets are off
+      if (rst_n && axil_rst_n) begin
+        free_write_wait += free_write_busy;
+        free_read_wait  += free_read_busy;
+      end
+      checks++;
+      if (free_write_wait > 200 || free_read_wait > 200) begin
+        fail($sformatf("free master: no %0s within 200 axil_clk cycles (AW %0b W %0b AR %0b)",
+                       free_write_wait > 200 ? "write response" : "read response", free_aw_taken, free_w_taken,
+                       free_ar_taken));
+        free_write_wait = 0;
+        free_read_wait  = 0;
+      end
+    end
+  end
+
+  // Stop issuing and wait until both channels are answered
+  task automatic free_master_stop(int limit_cycles);
+    int waited = 0;
+    free_master_on = 1'b0;
+    while ((free_write_busy || free_read_busy) && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    checks++;
+    if (free_write_busy || free_read_busy)
+      fail($sformatf("free master: requests open %0d cycles after the stop (write %0b read %0b)", limit_cycles,
+                     free_write_busy, free_read_busy));
+    s_axil_awvalid  = 1'b0;
+    s_axil_wvalid   = 1'b0;
+    s_axil_bready   = 1'b0;
+    s_axil_arvalid  = 1'b0;
+    s_axil_rready   = 1'b0;
+    wait_cycles(4);
+    axil_write_open = 1'b0;
+    axil_read_open  = 1'b0;
+    axil_lock       = 1'b0;
+  endtask
+
+  task automatic free_master_start();
+    while (axil_lock)
+      @(negedge clk);
+    axil_lock        = 1'b1;
+    axil_write_open  = 1'b1;
+    axil_read_open   = 1'b1;
+    free_master_on   = 1'b1;
+  endtask
 
   // ==========================================================================
   // Power sequences
@@ -758,6 +946,7 @@ module prach_tb;
     scan_in        = '0;
     isolation_known = 1'b1;
     repeat (8) @(posedge axil_clk);
+    edge_monitor_on = 1'b1;
     #0.2;
     rst_n      = 1'b1;
     axil_rst_n = 1'b1;
@@ -1264,12 +1453,19 @@ module prach_tb;
     section = "reset release";
     for (int kind = 0; kind < 3; kind++) begin
       for (int bypass = 0; bypass < 2; bypass++) begin
-        test_mode = bypass;
+        test_mode            = bypass;
+        bypass_ready_check   = bypass;
+        bypass_ready_samples = 0;
         case (kind)
           0:       axil_reset_pulse(AXIL_RESET_MIN);
           1:       core_reset_pulse(CORE_RESET_MIN);
           default: both_reset_pulse(CORE_RESET_MIN, AXIL_RESET_MIN);
         endcase
+        bypass_ready_check = 1'b0;
+        checks++;
+        if (bypass && bypass_ready_samples < CORE_RESET_MIN)
+          fail($sformatf("readies sampled at %0d falling clk edges of the %0s reset, test_mode 1",
+                         bypass_ready_samples, release_names[kind]));
         isolation_known = 1'b1;
         for (int edges = 0; edges < 3; edges++) begin
           axil_step();
@@ -1285,6 +1481,23 @@ module prach_tb;
   endtask
 
   string       release_names [3]      = '{"AXI4-Lite", "core", "both"};
+
+  // Readies while a reset pin is low, test_mode at 1. Each pin then passes
+  // its synchronizer's bypass, and the core reset's axil_clk copy as well,
+  // so AWREADY, WREADY and ARREADY are low from the pin's fall without
+  // waiting for a clock edge.
+  bit bypass_ready_check   = 1'b0;
+  int bypass_ready_samples = 0;
+
+  always @(negedge clk) begin
+    if (bypass_ready_check && (rst_n === 1'b0 || axil_rst_n === 1'b0)) begin
+      bypass_ready_samples++;
+      check_equal($sformatf("AWREADY, WREADY, ARREADY with rst_n %0b and axil_rst_n %0b, test_mode 1",
+                            rst_n, axil_rst_n),
+                  {s_axil_awready, s_axil_wready, s_axil_arready}, 3'b000);
+    end
+  end
+
   logic [11:0] unmapped_addresses [5] = '{12'h03C, 12'h054, 12'h100, 12'h800, 12'hFFC};
   logic [11:0] staged_addresses [7]   = '{ADDR_ROOT_COUNT, ADDR_ROOT_INDEX, ADDR_ROOT_SHIFT, ADDR_STREAM_ENABLE,
                                           ADDR_WINDOW, ADDR_THRESHOLD_01, ADDR_THRESHOLD_23};
@@ -1864,7 +2077,9 @@ module prach_tb;
       end
     end
 
-    // In each cycle of a request crossing into the clk domain
+    // In each cycle of a request crossing into the clk domain. The core
+    // reset takes effect two clk edges after its pin falls, so a write meets
+    // it only in the first two cycles, and a read, answered sooner, never.
     for (int kind = 0; kind < 3; kind++) begin
       for (int delay = 0; delay < 8; delay++) begin
         section = $sformatf("%0s reset %0d cycles into a POWER_CONTROL write", kind_name[kind], delay);
@@ -1873,7 +2088,7 @@ module prach_tb;
         reset_in_transfer(kind, delay, 1'b1, ADDR_POWER_CONTROL, 32'h1);
         if (kind == 0)
           check_equal($sformatf("response of a core-domain write %0d cycles before the core reset", delay),
-                      transfer_response, delay < 4 ? SLVERR : OKAY);
+                      transfer_response, delay < 2 ? SLVERR : OKAY);
         axil_read(ADDR_POWER_CONTROL, value);
         checks++;
         if (kind != 1 && value !== 32'h3)
@@ -1889,7 +2104,7 @@ module prach_tb;
         reset_in_transfer(kind, delay, 1'b1, ADDR_COMMIT, 32'h1);
         if (kind == 0)
           check_equal($sformatf("response of a COMMIT %0d cycles before the core reset", delay),
-                      transfer_response, delay < 4 ? SLVERR : OKAY);
+                      transfer_response, delay < 2 ? SLVERR : OKAY);
         axil_read(ADDR_GENERATION, value);
         checks++;
         if (kind == 1 && value != earlier && value != ((earlier + 1) & 32'hFF))
@@ -1901,7 +2116,7 @@ module prach_tb;
         reset_in_transfer(kind, delay, 1'b0, ADDR_OCCASION_COUNT, 32'h0);
         if (kind == 0)
           check_equal($sformatf("response of a core-domain read %0d cycles before the core reset", delay),
-                      transfer_response, delay < 2 ? SLVERR : OKAY);
+                      transfer_response, OKAY);
       end
     end
 
@@ -2223,6 +2438,459 @@ module prach_tb;
   endtask
 
   // ==========================================================================
+  // Stream enabled while it runs one occasion ahead
+  // ==========================================================================
+  // Stream 1 sends its occasion 0 and the start of its occasion 1 while
+  // disabled, before stream 0 sends anything, and is enabled while stream 0
+  // sends its occasion 0. Stream 1 must join with its occasion 2 in the
+  // buffer of stream 0's occasion 2. Each case block plants its preamble at
+  // its own lag, so a buffer that pairs stream 1's occasion n + 1 with
+  // stream 0's occasion n reports other peaks than the model's block n.
+  task automatic test_join_ahead();
+    int slot = load_case("join_ahead");
+    int lane [2][5][70];   // beat index in the case, by stream, block and position
+    int count [2][5];
+    int next;
+    int first;
+    int index;
+    int total = 0;
+
+    section = "stream enabled one occasion ahead";
+    checks++;
+    if (case_blocks[slot] != 5)
+      fail($sformatf("case join_ahead holds %0d blocks, expected 5", case_blocks[slot]));
+    for (int b = 0; b < 5; b++) begin
+      count[0][b] = 0;
+      count[1][b] = 0;
+    end
+    for (int b = 0; b < 5; b++)
+      for (int i = 0; i < block_beat_count[slot][b]; i++) begin
+        int index  = block_first_beat[slot][b] + i;
+        int stream = int'(case_beats[slot][index].user);
+        if (stream < 2 && count[stream][b] < 70)
+          lane[stream][b][count[stream][b]++] = index;
+      end
+    for (int stream = 0; stream < 2; stream++)
+      for (int b = 0; b < 5; b++) begin
+        checks++;
+        if (count[stream][b] != 70)
+          fail($sformatf("case join_ahead: stream %0d sends %0d beats in block %0d, expected 70", stream,
+                         count[stream][b], b));
+      end
+
+    // Record 0 enables stream 0 alone
+    start_blocks(slot);
+    strict_reports = 1'b0;
+    first = rx_log.size();
+
+    // Stream 1 alone: its occasion 0, then beats 0 to 9 of its occasion 1
+    for (int i = 0; i < 70; i++)
+      tone_queue.push_back(case_beats[slot][lane[1][0][i]]);
+    for (int i = 0; i < 10; i++)
+      tone_queue.push_back(case_beats[slot][lane[1][1][i]]);
+
+    // Stream 0's beats 0 to 34 open buffer A, then stream 1 is enabled
+    for (int i = 0; i < 35; i++)
+      tone_queue.push_back(case_beats[slot][lane[0][0][i]]);
+    wait_tones_sent(4000);
+    axil_write(ADDR_STREAM_ENABLE, 32'h3);
+    axil_write(ADDR_COMMIT,        32'h1);
+    generation++;
+
+    // Stream 1's beats 10 to 69 among stream 0's, stream 0's last beat after them
+    next = 35;
+    for (int i = 10; i < 70; i++) begin
+      tone_queue.push_back(case_beats[slot][lane[1][1][i]]);
+      if (i % 2 == 1 && next < 69)
+        tone_queue.push_back(case_beats[slot][lane[0][0][next++]]);
+    end
+    while (next < 70)
+      tone_queue.push_back(case_beats[slot][lane[0][0][next++]]);
+
+    // Stream 0's occasion n beside stream 1's occasion n + 1, beat by beat
+    for (int n = 1; n < 5; n++)
+      for (int i = 0; i < 70; i++) begin
+        tone_queue.push_back(case_beats[slot][lane[0][n][i]]);
+        if (n < 4)
+          tone_queue.push_back(case_beats[slot][lane[1][n + 1][i]]);
+      end
+
+    // Occasions 0 and 1 hold stream 0 alone, later ones both streams of one occasion
+    for (int n = 0; n < 5; n++)
+      total += group_report_count[slot][n];
+    wait_tones_sent(8 * OCCASION_LIMIT);
+    wait_report_count(first + total, 4 * OCCASION_LIMIT, section);
+    wait_cycles(200);
+    index = first;
+    for (int n = 0; n < 5; n++) begin
+      int          differ  = 0;
+      int          missing = 0;
+      logic [63:0] expected_first;
+      logic [63:0] got_first;
+      for (int i = 0; i < group_report_count[slot][n]; i++) begin
+        logic [63:0] expected = case_reports[slot][group_first_report[slot][n] + i][63:0];
+        expected[62:56] = n[6:0];
+        if (expected[63])
+          expected[55:48] = generation[7:0];
+        checks++;
+        if (index >= rx_log.size())
+          missing++;
+        else if (rx_log[index].data !== expected) begin
+          if (differ == 0) begin
+            expected_first = expected;
+            got_first      = rx_log[index].data;
+          end
+          differ++;
+        end
+        index++;
+      end
+      if (differ != 0 || missing != 0)
+        fail($sformatf("occasion %0d (%0s): %0d of %0d report beats differ from the model, %0d missing%0s", n,
+                       n < 2 ? "stream 0 alone" : "streams 0 and 1 of this occasion", differ,
+                       group_report_count[slot][n], missing,
+                       differ == 0 ? "" : $sformatf(", first expected %0s, got %0s", describe_beat(expected_first),
+                                                    describe_beat(got_first))));
+    end
+    check_no_more(index, section);
+
+    section = "stream enabled one occasion ahead, counters";
+    axil_expect(ADDR_OCCASION_COUNT, 32'h5);
+    axil_expect(ADDR_FRAMING_ERROR,  32'h0);
+  endtask
+
+  // ==========================================================================
+  // Core reset asserted between clock edges
+  // ==========================================================================
+  // rst_n falls alone at offsets into the axil_clk period, shortly before
+  // and after each clk edge among them, while the free master keeps a read
+  // and a write in flight, the tone source sends and report beats wait at a
+  // sink whose TREADY toggles. The edge monitor checks the handshake outputs
+  // throughout. Every occasion sends block 0 under record 0. The block in
+  // flight at the reset is sent without TLAST, so that each stream ends its
+  // torn occasion by the beat count alone. A beat lost or taken twice at the
+  // reset then shifts the stream's next occasion by one beat, and the first
+  // occasion after each reset must match the model exactly.
+  //
+  // Both AXI4-Lite channels are busy at every reset. Resets shortly before
+  // an edge also wait for the transfer they can split: a tone beat presented
+  // with TREADY high (use 1), or a read presented with ARREADY high (use 2).
+  task automatic test_reset_async();
+    int     slot    = directed_slot;
+    int     period  = int'(clk_period_ns * 1000.0);
+    int     offsets [8];
+    int     port_use [8] = '{0, 0, 1, 0, 0, 2, 1, 2};
+    int     first;
+    int     index;
+    int     writes;
+    int     reads;
+    int     reports_waiting = 0;
+    bit     placed;
+    longint release_cycle;
+
+    offsets = '{10, 300, period - 3, period + 10, period + 400, 2 * period - 200, 2 * period - 10,
+                2 * period - 3};
+    restart();
+    foreach (offsets[k]) begin
+      section = $sformatf("rst_n %0d ps after an axil_clk edge", offsets[k]);
+      if (k > 0)
+        resume_after_core_reset(slot, 0);
+      else begin
+        write_record(slot, 0);
+        axil_write(ADDR_CONTROL, 32'h1);
+      end
+
+      // Occasion 0 exact, occasion 1 reporting at the reset, a third block in flight
+      strict_reports   = 1'b0;
+      rpt_ready_mode   = READY_ALWAYS;
+      tone_gap_percent = 0;
+      first = rx_log.size();
+      queue_block(slot, 0);
+      queue_block(slot, 0);
+      expect_group(slot, 0, 0, generation, k == 0 ? "first occasion" :
+                   $sformatf("first occasion after the reset %0d ps after an axil_clk edge", offsets[k - 1]));
+      wait_report_count(first + group_report_count[slot][0], 4 * OCCASION_LIMIT, section);
+      rpt_ready_mode = READY_LOW;
+      index = check_received(first, section);
+      wait_tones_sent(2 * OCCASION_LIMIT);
+      tone_gap_percent = 90;
+      for (int i = 0; i < block_beat_count[slot][0]; i++) begin
+        tone_beat_t beat = case_beats[slot][block_first_beat[slot][0] + i];
+        beat.last = 1'b0;
+        tone_queue.push_back(beat);
+      end
+      free_master_start();
+      for (int i = 0; i < 2 * OCCASION_LIMIT && !m_rpt_tvalid; i++)
+        @(negedge clk);
+      checks++;
+      if (!m_rpt_tvalid)
+        fail("no report beat of occasion 1 waiting before the reset");
+
+      // Both channels in flight. Report TREADY toggles from the edge before a
+      // likely reset point and stays low otherwise, so that beats still wait.
+      placed = 1'b0;
+      for (int tries = 0; tries < 400 && !placed; tries++) begin
+        @(posedge axil_clk);
+        rpt_ready_mode = free_write_busy && free_read_busy ? READY_RANDOM : READY_LOW;
+        #(offsets[k] / 1000.0);
+        placed = free_write_busy && free_read_busy &&
+                 (port_use[k] != 1 || (s_tone_tvalid && s_tone_tready === 1'b1)) &&
+                 (port_use[k] != 2 || (s_axil_arvalid && s_axil_arready === 1'b1));
+        if (!placed)
+          rpt_ready_mode = READY_LOW;
+      end
+      checks++;
+      if (!placed)
+        fail($sformatf("no axil_clk period within 400 with the ports in use %0d ps after its edge", offsets[k]));
+      checks++;
+      if (tone_queue.size() == 0 || tone_queue.size() == block_beat_count[slot][0])
+        fail($sformatf("third block not in flight at the reset: %0d of %0d beats queued", tone_queue.size(),
+                       block_beat_count[slot][0]));
+      writes = free_writes_done;
+      reads  = free_reads_done;
+      reports_waiting += m_rpt_tvalid === 1'b1;
+      rst_n = 1'b0;
+      core_reset_epoch++;
+      repeat (6) @(posedge clk);
+      #0.2;
+      rst_n = 1'b1;
+      release_cycle    = cycle;
+      isolation_known  = 1'b1;
+      tone_gap_percent = 0;
+      wait_cycles(32);
+      free_master_stop(1000);
+      checks++;
+      if (free_writes_done == writes || free_reads_done == reads)
+        fail($sformatf("free master: %0d writes and %0d reads answered from the reset on",
+                       free_writes_done - writes, free_reads_done - reads));
+      rpt_ready_mode = READY_ALWAYS;
+      void'(check_torn_prefix(index, release_cycle, slot, 0, 1, section));
+    end
+    checks++;
+    if (reports_waiting < 2)
+      fail($sformatf("a report beat waited at only %0d of %0d resets", reports_waiting, $size(offsets)));
+
+    // The streams stay aligned after the last reset as well
+    section = "occasion after the last reset";
+    resume_after_core_reset(slot, 0);
+    first = rx_log.size();
+    queue_block(slot, 0);
+    expect_group(slot, 0, 0, generation, $sformatf("first occasion after the reset %0d ps after an axil_clk edge",
+                                                   offsets[$size(offsets) - 1]));
+    wait_tones_sent(4 * OCCASION_LIMIT);
+    wait_report_count(first + group_report_count[slot][0], 4 * OCCASION_LIMIT, section);
+    wait_cycles(500);
+    check_no_more(check_received(first, section), section);
+  endtask
+
+  // ==========================================================================
+  // Joining streams (occasion numbering of the tone port)
+  // ==========================================================================
+  // A join case holds 70 beats of every sent stream in each block, and each
+  // block's enables name the streams that its occasion sums. The runs below
+  // send the blocks stream by stream in their own order, so the report of an
+  // occasion shows which stream occasions were stored beside each other.
+  tone_beat_t join_lane [32][$];
+
+  // Beats [first, first + count) of one stream in one block, onto its lane
+  function automatic void lane_add(int slot, int stream, int block, int first = 0, int count = 70);
+    int taken = 0;
+    for (int i = 0; i < block_beat_count[slot][block]; i++) begin
+      tone_beat_t beat = case_beats[slot][block_first_beat[slot][block] + i];
+      if (beat.user == stream) begin
+        if (taken >= first && taken < first + count)
+          join_lane[stream].push_back(beat);
+        taken++;
+      end
+    end
+    if (taken != 70)
+      fail($sformatf("case %0s: stream %0d sends %0d beats in block %0d, expected 70", case_name[slot], stream,
+                     taken, block));
+  endfunction
+
+  // Lanes onto the tone queue, one beat of each lane in turn from stream 0
+  function automatic void lanes_send();
+    bit more = 1'b1;
+    while (more) begin
+      more = 1'b0;
+      for (int s = 0; s < 32; s++)
+        if (join_lane[s].size() != 0) begin
+          tone_queue.push_back(join_lane[s].pop_front());
+          more = 1'b1;
+        end
+    end
+  endfunction
+
+  task automatic stream_enable_commit(logic [31:0] enables);
+    axil_write(ADDR_STREAM_ENABLE, enables);
+    axil_write(ADDR_COMMIT,        32'h1);
+    generation++;
+  endtask
+
+  // Groups expected in report order: block, occasion number, generation
+  task automatic join_expect(int slot, int blocks [$], int generations [$], string what);
+    foreach (blocks[i])
+      expect_group(slot, blocks[i], i, generations[i], $sformatf("%0s block %0d", what, blocks[i]));
+  endtask
+
+  // End counters; a negative count leaves DISABLED_BEATS unchecked
+  task automatic join_finish(string what, int occasions, int disabled_beats);
+    wait_tones_sent(8 * OCCASION_LIMIT);
+    wait_expected_drained(4 * OCCASION_LIMIT, what);
+    wait_cycles(4000);
+    section = {what, " counters"};
+    axil_expect(ADDR_OCCASION_COUNT, occasions);
+    axil_expect(ADDR_FRAMING_ERROR,  32'h0);
+    axil_expect(ADDR_DROP_COUNT,     32'h0);
+    if (disabled_beats >= 0)
+      axil_expect(ADDR_DISABLED_BEATS, disabled_beats);
+  endtask
+
+  // Stream 1, disabled, sends its occasions 0 and 1 while stream 0 sends
+  // occasion 0 alone. Both are then enabled, and stream 1's first beat of
+  // occasion 2 comes before stream 0's first beat of occasion 1: it opens the
+  // second buffer and keeps the first for occasion 1, which stream 0 alone
+  // fills and which is issued first.
+  task automatic test_join_reserve();
+    int slot = load_case("join_reserve");
+    section = "join one occasion ahead, first beat first";
+    start_blocks(slot);
+    strict_reports = 1'b1;
+    join_expect(slot, '{0, 1, 2, 3}, '{1, 2, 2, 2}, "join_reserve");
+    lane_add(slot, 0, 0);
+    lane_add(slot, 1, 0);
+    lane_add(slot, 1, 1);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    wait_occasion_count(1, 2 * OCCASION_LIMIT);
+    stream_enable_commit(32'h3);
+    lane_add(slot, 1, 2, 0, 1);
+    lanes_send();
+    lane_add(slot, 0, 1);
+    lane_add(slot, 1, 2, 1, 69);
+    lanes_send();
+    lane_add(slot, 0, 2);
+    lane_add(slot, 0, 3);
+    lane_add(slot, 1, 3);
+    lanes_send();
+    join_finish(section, 4, 140);
+  endtask
+
+  // As join_reserve, then stream 0 is removed after stream 1 has opened
+  // occasion 2 and before stream 0 begins occasion 1. The kept buffer is
+  // given up and occasion 1 never starts. Occasion 2 keeps the enables
+  // latched when it opened, so stream 0's occasion 2 is stored beside stream
+  // 1's. Stream 0 goes on sending, disabled, to the end.
+  task automatic test_join_reserve_skip();
+    int slot = load_case("join_reserve_skip");
+    section = "kept buffer given up";
+    start_blocks(slot);
+    strict_reports = 1'b1;
+    join_expect(slot, '{0, 2, 3, 4}, '{1, 3, 3, 3}, "join_reserve_skip");
+    lane_add(slot, 0, 0);
+    lane_add(slot, 1, 0);
+    lane_add(slot, 1, 1);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    wait_occasion_count(1, 2 * OCCASION_LIMIT);
+    stream_enable_commit(32'h3);
+    lane_add(slot, 1, 2, 0, 10);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    stream_enable_commit(32'h2);
+    lane_add(slot, 0, 1);
+    lane_add(slot, 1, 2, 10, 60);
+    lanes_send();
+    for (int block = 2; block < 5; block++)
+      lane_add(slot, 0, block);
+    lane_add(slot, 1, 3);
+    lane_add(slot, 1, 4);
+    lanes_send();
+    // Stream 1's occasions 0 and 1, stream 0's occasions 1, 3 and 4
+    join_finish(section, 4, 5 * 70);
+  endtask
+
+  // No stream enabled while streams 0 to 4 send occasions 0 to 3, and
+  // stream 1 occasion 4. Stream 3 has sent 20 beats of occasion 4 when
+  // streams 0, 1, 3 and 4 are enabled. Each joins at its next occasion:
+  // occasion 4 holds streams 0 and 4, the later occasions all four.
+  task automatic test_enable_after_idle();
+    int slot = load_case("enable_after_idle");
+    section = "enable after idle occasions";
+    start_blocks(slot);
+    strict_reports = 1'b1;
+    join_expect(slot, '{4, 5, 6}, '{2, 2, 2}, "enable_after_idle");
+    for (int block = 0; block < 4; block++)
+      for (int s = 0; s < 5; s++)
+        lane_add(slot, s, block);
+    lane_add(slot, 1, 4);
+    lane_add(slot, 3, 4, 0, 20);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    axil_expect(ADDR_OCCASION_COUNT, 32'h0);
+    axil_expect(ADDR_DISABLED_BEATS, 4 * 5 * 70 + 70 + 20);
+    stream_enable_commit(32'h1B);
+    lane_add(slot, 0, 4, 0, 1);
+    lanes_send();
+    lane_add(slot, 0, 4, 1, 69);
+    lane_add(slot, 1, 5);
+    lane_add(slot, 2, 4);
+    lane_add(slot, 3, 4, 20, 50);
+    lane_add(slot, 4, 4);
+    lanes_send();
+    for (int s = 0; s < 5; s++)
+      if (s != 1)
+        lane_add(slot, s, 5);
+    for (int s = 0; s < 5; s++)
+      lane_add(slot, s, 6);
+    lanes_send();
+    // DISABLED_BEATS is not checked here, since the interface does not say
+    // whether the 50 beats that stream 3 sends after its enable count.
+    join_finish(section, 3, -1);
+  endtask
+
+  // Stream 1, disabled, runs one occasion ahead: it has sent 10 beats of
+  // occasion 2 while stream 0 has sent 30 of occasion 1. Both are enabled,
+  // then a core reset tears occasions 1 and 2. After the drain both streams
+  // join at occasion 3, the first that no stream had begun, and stream 1
+  // begins it while stream 0 is still discarding its occasion 2.
+  task automatic test_join_reset();
+    int slot = load_case("join_reset");
+    section = "join at a core reset";
+    start_blocks(slot);
+    strict_reports = 1'b1;
+    join_expect(slot, '{0}, '{1}, "join_reset before the reset");
+    lane_add(slot, 0, 0);
+    lane_add(slot, 1, 0);
+    lane_add(slot, 1, 1);
+    lane_add(slot, 1, 2, 0, 10);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    lane_add(slot, 0, 1, 0, 30);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    wait_expected_drained(2 * OCCASION_LIMIT, section);
+    stream_enable_commit(32'h3);
+    axil_expect(ADDR_OCCASION_COUNT, 32'h1);
+
+    core_reset_pulse(CORE_RESET_MIN);
+    isolation_known = 1'b1;
+    lane_add(slot, 0, 1, 30, 40);
+    lanes_send();
+    lane_add(slot, 0, 2);
+    lane_add(slot, 0, 3);
+    lane_add(slot, 0, 4);
+    lane_add(slot, 1, 2, 10, 60);
+    lane_add(slot, 1, 3);
+    lane_add(slot, 1, 4);
+    lanes_send();
+    axil_expect(ADDR_OCCASION_COUNT, 32'h0);
+    section = "join after the drain";
+    resume_after_core_reset(slot, 2);
+    join_expect(slot, '{3, 4}, '{1, 1}, "join_reset after the reset");
+    join_finish(section, 2, 0);
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   // Each run is one +test= entry. A comma-separated list runs its tests one
@@ -2262,6 +2930,25 @@ module prach_tb;
   //                     busy buffer without deadlock
   // threshold           noise sum formed by the bench, factors that put the
   //                     threshold at a window peak, one new factor an occasion
+  // join_ahead          model case: stream 1 sends while disabled, is enabled
+  //                     during stream 0's first occasion and runs one occasion
+  //                     ahead; every occasion reports its own occasions
+  // reset_async         rst_n alone at eight offsets between clock edges with
+  //                     both AXI4-Lite channels, tones and reports in flight;
+  //                     one response per request taken, exact occasion after
+  //                     each reset
+  //
+  // In every run the handshake outputs change only at their clock's rising
+  // edges.
+  // join_reserve        stream 1 enabled one occasion ahead, its first beat
+  //                     before stream 0's: it opens the second buffer and the
+  //                     first is kept for stream 0's older occasion
+  // join_reserve_skip   stream 0 removed while its kept buffer waits: the buffer
+  //                     is passed, later occasions keep their latched streams
+  // enable_after_idle   four occasions with no stream enabled, then four streams
+  //                     at different positions, each joining at its next occasion
+  // join_reset          core reset while a stream just enabled runs ahead; both
+  //                     join after the drain at the first occasion none had begun
   //
   // Design review findings and where they are checked:
   //
@@ -2275,9 +2962,10 @@ module prach_tb;
   // DR-07    none here; clock arrival is a timing check. The pass-through
   //          checker holds the two-cycle latency in every cycle
   // DR-08    none here; cell count at synthesis
-  // DR-09    reset_core, reset_axil, reset_min, and the port monitors: readies
-  //          low in either reset, TVALID low in the core reset, BVALID and
-  //          RVALID low in the AXI4-Lite reset, no response without a request
+  // DR-09    reset_core, reset_axil, reset_min, reset_async, and the port
+  //          monitors: readies, TVALID, BVALID and RVALID low from the second
+  //          edge of their clock in a reset that closes them, no response
+  //          without a request
   // DR-10    power
   // DR-11    framing, enable_change, single_stream, interleave, and streams
   //          torn by reset_core and power
@@ -2305,17 +2993,23 @@ module prach_tb;
       if (names[n] != "registers" && names[n] != "workload")
         directed_slot = load_case(names[n] == "threshold" ? "backpressure" : directed_case);
       case (names[n])
-        "registers":    test_registers();
-        "workload":     test_workload();
-        "bist":         test_bist();
-        "commit":       test_commit();
-        "reset_core":   test_reset_core();
-        "reset_axil":   test_reset_axil();
-        "reset_min":    test_reset_min();
-        "power":        test_power();
-        "interleave":   test_interleave();
-        "threshold":    test_threshold();
-        default:        run_case(names[n]);
+        "registers":         test_registers();
+        "workload":          test_workload();
+        "bist":              test_bist();
+        "commit":            test_commit();
+        "reset_core":        test_reset_core();
+        "reset_axil":        test_reset_axil();
+        "reset_min":         test_reset_min();
+        "power":             test_power();
+        "interleave":        test_interleave();
+        "threshold":         test_threshold();
+        "join_reserve":      test_join_reserve();
+        "join_reserve_skip": test_join_reserve_skip();
+        "enable_after_idle": test_enable_after_idle();
+        "join_reset":        test_join_reset();
+        "join_ahead":        test_join_ahead();
+        "reset_async":       test_reset_async();
+        default:             run_case(names[n]);
       endcase
     end
     wait_cycles(16);

@@ -42,11 +42,14 @@ package prach_tb_memory;
     return 1'b0;
   endfunction
 
-  // Partition number from the first u_corrN of the path, -1 outside one
+  // Partition number from the first u_corrN of the path, -1 outside one.
+  // The partition-alone bench's dut counts as partition 0.
   function automatic int partition_of(string path);
     for (int i = 0; i + 6 < path.len(); i++)
       if (path.substr(i, i + 5) == "u_corr" && path[i + 6] >= "0" && path[i + 6] <= "7")
         return path[i + 6] - "0";
+    if (holds(path, "prach_corr_tb.dut."))
+      return 0;
     return -1;
   endfunction
 

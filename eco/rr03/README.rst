@@ -6,6 +6,11 @@ ECO RR-03, BIST restart of the partition
 .. README.rst  RTL and bench patches of the BIST restart ECO
 .. ----------------------------------------------------------------------------
 
+The RTL and the partition bench now hold this change, and the patches,
+``flow/eco.mk``, ``scripts/eco``, ``flow/prach_corr/eco_cones.tcl`` and the
+ECO's sign-off files stand outside the build and CI and run as described
+here at commit 46b751b.
+
 1 Fault
 =======
 

@@ -69,7 +69,7 @@ proc ::stage_instance_names {cells} {
 }
 
 # Registers behind the input ports and ahead of the output ports, leaving
-# out ports that every sign-off mode holds by case analysis.
+# out ports that the functional and BIST modes hold by case analysis.
 proc ::stage_port_registers {held} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
@@ -235,7 +235,7 @@ proc ::stage_latency {out block registers means} {
 # Top: arrival of every clock at its registers, the port and boundary
 # registers against the window around the clk mean, and each hardened
 # block's clock pin with its insertion delay. STAGE_HELD_PORTS names the
-# ports that are constant in every sign-off mode.
+# ports that are constant in the functional and BIST modes.
 proc ::stage_balance {out block registers means} {
     set held   [expr {[info exists ::env(STAGE_HELD_PORTS)] ? $::env(STAGE_HELD_PORTS) : {scan_en test_mode}}]
     set period [sta::time_sta_ui [[sta::find_clock clk] period]]

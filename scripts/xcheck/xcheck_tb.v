@@ -278,9 +278,12 @@ module xcheck_tb;
   initial begin
     $timeformat(-12, 1, " ps", 10);
 
-    // Both resets at their minimum length from power-up
+    // Both resets at their minimum length from power-up. The synchronized
+    // copies assert at the second edge of their clock and the registers
+    // behind them take their reset values at the third, so the forced outputs
+    // are checked from the third axil_clk edge.
     phase = "in reset";
-    @(posedge clk);
+    repeat (3) @(posedge axil_clk);
     @(negedge clk);
     check_in_reset = 1'b1;
     wait (rst_n === 1'b1 && axil_rst_n === 1'b1);
