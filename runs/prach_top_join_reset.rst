@@ -134,3 +134,21 @@ Timed endpoints         39,318       43,881
 Power at TT             39.2 mW      39.1 mW
 Worst static IR drop    0.251%       0.345%
 ======================  ===========  ==========
+
+6 First top build of this RTL
+-----------------------------
+
+The same clone then ran ``make eco-top`` on cores 9 to 14 from 01:24,
+against the partition views of section 5. The top's global route report of
+that run is the following.
+
+::
+
+    corner     setup_ps setup_tns_ps    hold_ps  hold_tns_ps
+    slow          -31.5       -134.4       24.1          0.0
+    fast           82.7          0.0        2.3          0.0
+    Total overflow  0 / 0 / 0, wirelength 707786 um, 38510 nets
+
+Detailed routing was at its third pass with 5,141 violations at 03:07 when
+this record was written. Nothing later of this top, its ECO, GDS or
+sign-off, exists in the repository.
