@@ -149,6 +149,7 @@ that run is the following.
     fast           82.7          0.0        2.3          0.0
     Total overflow  0 / 0 / 0, wirelength 707786 um, 38510 nets
 
-Detailed routing was at its third pass with 5,141 violations at 03:07 when
-this record was written. Nothing later of this top, its ECO, GDS or
+Detailed routing left 5,141 violations after its third pass at 03:07 and 2
+from 03:45, and was still iterating at 03:55 when this record was written,
+with 642,289 um of wire. Nothing later of this top, its ECO, GDS or
 sign-off, exists in the repository.
