@@ -122,6 +122,10 @@ x 105.1 um beside the memory, with the next buffer pair at 1.6 mV. Release
 1.2's worst net read 0.251%. It needs a placement change of those buffers
 or a stronger rail there and a new build, which was not done.
 
+The routed partition and its static VSS drop map, both from the flow's
+final report of that build, are ``runs/prach_corr_route_0a2a2be.png`` and
+``runs/prach_corr_ir_0a2a2be.png``.
+
 The build's figures against release 1.2's are given in the next table.
 
 ======================  ===========  ==========
