@@ -687,6 +687,14 @@ port and boundary registers (run records *prach_top global and detailed
 route* and *Layout figures and static IR maps*), and so does its flat timing
 with the partitions' netlists (run record *Flat timing of the routed top*).
 
+The isolation register is the one register clocked ahead of the mean on
+purpose. Its clamp enable reaches all eight partitions' clamps, and its
+paths to ``scan_out[6:3]``, to the partition scan inputs and to
+``s_tone_tready`` span half the die within a port budget. The clock tree
+stage hangs its clock pin from a tree net up to three buffers nearer the
+root, with one pad buffer at most, and keeps the earliest edge that stays
+within 36 ps before the mean at SS and FF, 11 ps inside the window.
+
 7.2 Port budgets
 ----------------
 

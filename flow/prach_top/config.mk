@@ -167,7 +167,7 @@ $(RESULTS_DIR)/2_1_floorplan.odb:     $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorp
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_pdn.tcl $(TOP_FLOW)/placer_rows.tcl
 $(RESULTS_DIR)/3_3_place_gp.odb:      $(TOP_FLOW)/post_global_place.tcl $(COMMON_FLOW)/scan_stitch.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb:      $(TOP_FLOW)/post_detail_place.tcl $(TOP_FLOW)/clamp_cells.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_balance.tcl \
+$(RESULTS_DIR)/4_1_cts.odb: $(TOP_FLOW)/cts_prepare.tcl $(TOP_FLOW)/cts_repair.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_early.tcl \
                             $(COMMON_FLOW)/macro_clock_pins.tcl $(COMMON_FLOW)/port_buffers.tcl $(TOP_FLOW)/port_anchor.tcl $(TOP_FLOW)/port_drivers.tcl \
                             $(TOP_FLOW)/clamp_cells.tcl $(COMMON_FLOW)/stage_report.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(TOP_FLOW)/grt_layers.tcl $(TOP_FLOW)/grt_rc.tcl $(TOP_FLOW)/grt_repair.tcl \

@@ -12,6 +12,7 @@ source $::env(TOP_FLOW)/port_drivers.tcl
 
 # Partition clock chains and root delays
 source $::env(TOP_FLOW)/clock_balance.tcl
+source $::env(TOP_FLOW)/clock_early.tcl
 global_connect
 detailed_placement {*}$::env(TOP_LEGALIZE_ARGS)
 
