@@ -102,11 +102,20 @@ proc early_offsets {pin} {
 # ----------------------------------------------------------------------------
 # Only buffers are climbed: a clock gate or an inverter on the way would
 # change what the register sees.
+# Synthesis appends the register's kind to its name ($_SDFF_PN1_).
 set block    [ord::get_db_block]
-set register [$block findInst $early_register]
-if {$register eq "NULL"} {
-    error "clock_early: no instance $early_register"
+set register ""
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isSequential] &&
+        ($name eq $early_register || [string first "$early_register\$" $name] == 0)} {
+        lappend register $inst
+    }
 }
+if {[llength $register] != 1} {
+    error "clock_early: [llength $register] registers named $early_register"
+}
+set early_register [$register getName]
 set clock_iterm [$register findITerm CLK]
 set leaf_net    [$clock_iterm getNet]
 set clock_pin   [get_pins $early_register/CLK]
