@@ -21,6 +21,30 @@ set_global_routing_layer_adjustment M3-M7 0.05
 set_routing_layers -clock  M4-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# North and south channels
+# A port on the north or south edge is driven from the spine, up to 130 um
+# away along the channel between two partitions, which has no rows. The
+# router laid those wires on M3, and five of them ended over the 320 ps
+# slew limit at SS (m_rpt_tdata[50] 395.6 ps on the top of 98f1a3b). The
+# paths to scan_out[6:3] and s_tone_tready end on such wires too. The
+# channels carry nothing else, so M2, M3 and M5 are closed there, and the
+# vertical runs take M7, at 0.37 times M3's resistance. The die's margin,
+# where the pins stand on M5, and the spine keep every layer.
+source $::env(TOP_FLOW)/outline.tcl
+outline_compute $::env(CORR_LEF)
+global fp
+set channel_bottom [list $fp(y0) $fp(spine_low)]
+set channel_top    [list $fp(spine_high) [expr {$fp(die_height) - $fp(y0)}]]
+foreach column {0 1 2} {
+  lassign $fp(channel$column) left right
+  foreach span [list $channel_bottom $channel_top] {
+    lassign $span low high
+    foreach layer {M2 M3 M5} {
+      set_global_routing_region_adjustment [list $left $low $right $high] -layer $layer -adjustment 1.0
+    }
+  }
+}
+
 # Wire parasitics of the estimate
 source $::env(TOP_FLOW)/grt_rc.tcl
 
