@@ -30,6 +30,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # channels carry nothing else, so M2, M3 and M5 are closed there, and the
 # vertical runs take M7, at 0.37 times M3's resistance. The die's margin,
 # where the pins stand on M5, and the spine keep every layer.
+# The partition's view leaves 1.08 um free at its west and east edges, and
+# the router still ran scan_out[3] and m_rpt_tdata[50] there on M3 (build
+# of ee65326). Closing those strips as well broke the tone input paths in
+# the resizer's repair, so they stay open until that is understood.
 source $::env(TOP_FLOW)/outline.tcl
 outline_compute $::env(CORR_LEF)
 global fp
