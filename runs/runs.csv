@@ -106,3 +106,9 @@ prach_top signoff (same build; ECO of fb84590),fb84590,-16.4,,3.0,0,0,5984.5,SIG
 prach_top 4_cts (top rebuilt with the clamp enable tree),6b09fc3,-14.0,-45.5,9.7,,,6097.5,SS setup FF hold; isolated to scan_out[5] -8.4 ps; core reset synchronizer to s_tone_tready -14.0 ps; clock_early pad -28.4 ps at slow
 prach_top 5_1_grt (same build),6b09fc3,-16.1,-6112.0,,0,,,resizer's count after its setup pass; stopped in hold repair with ODB-0445 after GRT-0273 on 70 PORT_NDR nets; no database
 prach_top 5_1_grt (top rebuilt from the clock tree without PORT_NDR),3714a03,-51.6,-1760.6,-6.5,0,,,worst core reset synchronizer to s_tone_tready; isolated to scan_out[5] -44.6 ps; stopped in detailed route at the session's end
+prach_corr signoff (clone of eee608d moved to ee65326 after the partition),ee65326,15.7,0.0,7.3,0,0,5588.6,SIGNOFF PASS prach_corr 28 passed; scan flush and four-state reset check pass; same figures as the partition of 98f1a3b
+prach_top 5_1_grt (trial on the partition's 4_cts abstract; channels closed on M2 M3 M5),ee65326,-3.1,-3.1,-14.4,0,,6270.6,worst rst_n to u_tone_fanout.frontier[2]; u_corr4 +4.4 ps; s_tone_tready +5.1 ps; M7 usage 2.25%
+prach_top 5_1_grt (same build as the partition),ee65326,-50.9,-213.4,-6.7,0,,6255.8,isolated to scan_out[5] -50.9 ps with 113 ps on the port wire; scan_out[5] and m_rpt_tdata[50] routed on M3 in the partitions' free 1.08 um edge strips; s_tone_tready -7.1 ps
+prach_top 5_1_grt (trial from the 4_cts of ee65326; M2 M3 M5 closed over both partition rows),ee65326,,,,0,,,M7 demand 53191 against 21105; timing repair started from -857.2 ps on tone inputs into u_tone_fanout.hold_stream after 659 slew buffers; stopped in repair
+prach_top 5_1_grt (trial from the 4_cts of ee65326; channel regions widened 1.2 um each side),ee65326,,,,0,,,M7 demand 52250; timing repair started from -936.8 ps on the same tone input paths after 673 slew buffers; stopped in repair
+prach_top 6_final (same build as the partition),ee65326,-51.1,-116.6,-15.5,0,0,6255.8,detailed route 4863 s with 0 violations; scan_out[3] -51.1 scan_out[5] -36.2 scan_out[4] -15.3 s_tone_tready -6.5 ps at SS; port wire of scan_out[3] along u_corr0's east edge strip
