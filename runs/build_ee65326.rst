@@ -100,13 +100,24 @@ and -15.5 ps of hold at FF. The flow's picture of the worst path,
 west from the isolation register along the spine, and the port wire of
 ``scan_out[3]`` running south along the east edge of ``u_corr0``'s
 outline, not in the channel. The threshold voltage ECO cannot shorten that
-wire.
+wire, though it shortens the rest of the path.
+
+The ECO of this commit made 10 setup swaps, 54 late swaps, 52 slew swaps
+and one hold swap, and left every wire as routed. Its own report after
+``eco_apply.tcl``, on the routed top's extraction, reads::
+
+    slow   -33.2 setup_ps   -51.4 setup_tns_ps   28.6 hold_ps
+    fast    68.0 setup_ps     0.0 setup_tns_ps    3.1 hold_ps
+    scan_out[3]  -33.17 ps
+    scan_out[5]  -18.27 ps
+
+so the top would still fail sign-off's slack on two scan outputs.
 
 4 What failed or went unchecked
 -------------------------------
 
-- The top is not signed off. At the time of this record the top's ECO had
-  started; its sign-off run, flat timing, the netlist simulations, the
+- The top is not signed off. At the time of this record the top's ECO
+  was in its scan enable pass; its sign-off run, flat timing, the netlist simulations, the
   scan flush of the top, the IR maps and ``make handoff`` had not run on
   this build, so no figure of theirs is given here.
 - The isolation enable paths to ``scan_out[6:3]`` and the port slews stay

@@ -112,3 +112,4 @@ prach_top 5_1_grt (same build as the partition),ee65326,-50.9,-213.4,-6.7,0,,625
 prach_top 5_1_grt (trial from the 4_cts of ee65326; M2 M3 M5 closed over both partition rows),ee65326,,,,0,,,M7 demand 53191 against 21105; timing repair started from -857.2 ps on tone inputs into u_tone_fanout.hold_stream after 659 slew buffers; stopped in repair
 prach_top 5_1_grt (trial from the 4_cts of ee65326; channel regions widened 1.2 um each side),ee65326,,,,0,,,M7 demand 52250; timing repair started from -936.8 ps on the same tone input paths after 673 slew buffers; stopped in repair
 prach_top 6_final (same build as the partition),ee65326,-51.1,-116.6,-15.5,0,0,6255.8,detailed route 4863 s with 0 violations; scan_out[3] -51.1 scan_out[5] -36.2 scan_out[4] -15.3 s_tone_tready -6.5 ps at SS; port wire of scan_out[3] along u_corr0's east edge strip
+prach_top eco_apply (same build as the partition),ee65326,-33.2,-51.4,3.1,0,0,6255.8,10 setup 54 late 52 slew 1 hold swaps; wires unchanged; scan_out[3] -33.2 scan_out[5] -18.3 ps at SS; sign-off not run in the session
