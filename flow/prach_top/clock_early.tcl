@@ -9,8 +9,8 @@
 # cross half the die within a port or partition budget, and they were the
 # top's worst setup paths after global route (-69.9 ps at SS on the build
 # of 136e47c). Its clock pin moves to a buffer hung from a tree net nearer
-# the root, so that its edge leads the clk mean. The lead stays inside the
-# window that sign-off allows a register on a port path (5% of the period,
+# the root, so that its edge comes before the clk mean. That advance stays
+# inside the window that sign-off allows a register on a port path (5% of the period,
 # 47 ps at 941 ps), with 11 ps kept for routing and the ECO's leaf swap.
 # Hold repair then pads the paths that the earlier launch shortens.
 

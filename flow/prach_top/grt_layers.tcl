@@ -27,8 +27,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # router laid those wires on M3, and five of them ended over the 320 ps
 # slew limit at SS (m_rpt_tdata[50] 395.6 ps on the top of 98f1a3b). The
 # paths to scan_out[6:3] and s_tone_tready end on such wires too. The
-# channels carry nothing else, so M2, M3 and M5 are closed there, and the
-# vertical runs take M7, at 0.37 times M3's resistance. The die's margin,
+# channels carry nothing else, so M2, M3 and M5 are closed there to move
+# the vertical runs to M7, at 0.37 times M3's resistance. The die's margin,
 # where the pins stand on M5, and the spine keep every layer.
 # The partition's view leaves 1.08 um free at its west and east edges, and
 # the router still ran scan_out[3] and m_rpt_tdata[50] there on M3 (build
