@@ -134,6 +134,16 @@ set_input_delay  {*}$core -min [input_min]      $core_test_inputs
 set_output_delay {*}$core -max [shift_or 470.0] [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$core -min 0.0              [get_ports {scan_out[0] scan_out[1]}]
 
+# Flow: scan_en takes the tester's 2500 ps less the 295 ps by which five clk
+# periods fall short of the shift period, so that the multicycle leaves the
+# path to each clk scan flop and partition pin the shift mode's 2472 ps. At 470
+# ps it would have 4207 ps, which the resizer meets with one long series of
+# buffers that misses in shift.
+if {$mode eq "flow"} {
+    set scan_en_outside [expr {2500.0 - (5000.0 - 5 * $core_period)}]
+    set_input_delay {*}$core -max $scan_en_outside [get_ports scan_en]
+}
+
 # The PD_PRACH chains, clk
 set partition_scan_in  [get_ports {scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set partition_scan_out [get_ports {scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]

@@ -656,6 +656,7 @@ module top_tone_fanout (
   reg  [1:0]  root_count_1;
   reg  [31:0] root_index_1;
   reg  [31:0] root_shift_1;
+  reg  [31:0] stream_enable_1;
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -664,6 +665,8 @@ module top_tone_fanout (
       start_1 <= issue;
   end
 
+  // The issued buffer is complete, so its enable mask, latched when it
+  // opened, holds until the buffer is freed.
   always @(posedge clk) begin
     if (issue) begin
       buffer_1        <= issue_pointer;
@@ -671,6 +674,7 @@ module top_tone_fanout (
       root_count_1    <= committed_root_count;
       root_index_1    <= committed_root_index;
       root_shift_1    <= committed_root_shift;
+      stream_enable_1 <= issue_pointer ? latched_enable_b : latched_enable_a;
     end
   end
 
@@ -718,17 +722,16 @@ module top_tone_fanout (
     end
   end
 
-  // The enable mask of a busy buffer cannot change, so it is read here, one
-  // cycle after the issue, with no copy in stage 1.
+  // Stage 1 changes only at an issue, so stage 2 loads every cycle and
+  // changes with start_2. An enable here would fan start_1 out to every
+  // copy across the spine.
   always @(posedge clk) begin
-    if (start_1) begin
-      buffer_2        <= buffer_1;
-      parity_2        <= parity_1;
-      root_count_2    <= root_count_1;
-      root_index_2    <= root_index_1;
-      root_shift_2    <= root_shift_1;
-      stream_enable_2 <= buffer_1 ? latched_enable_b : latched_enable_a;
-    end
+    buffer_2        <= buffer_1;
+    parity_2        <= parity_1;
+    root_count_2    <= root_count_1;
+    root_index_2    <= root_index_1;
+    root_shift_2    <= root_shift_1;
+    stream_enable_2 <= stream_enable_1;
   end
 
   // --------------------------------------------------------------------------
