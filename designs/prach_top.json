@@ -90,7 +90,7 @@
       "+test=reset_core",
       "+test=reset_min +seed=7",
       "+test=interleave,threshold",
-      "+test=join_ahead,join_reserve,join_reserve_skip,enable_after_idle,join_reset",
+      "+test=join_ahead,join_reserve,join_reserve_skip,enable_after_idle,join_reset,join_skip_issue",
       "+test=reset_async"
     ]
   },

@@ -390,6 +390,11 @@ def case_join_reserve_skip(rng):
     return join_blocks(0x3, [0x1, 0x1, 0x3, 0x2, 0x2], 23)
 
 
+def case_join_skip_issue(rng):
+    """Streams 0 to 2; the kept buffer is given up after the opened one is complete."""
+    return join_blocks(0x7, [0x4, 0x6, 0x4, 0x3, 0x1], 71)
+
+
 def case_enable_after_idle(rng):
     """Streams 0 to 4; no stream enabled for four occasions, then 0, 1, 3 and 4."""
     return join_blocks(0x1F, [0x0, 0x0, 0x0, 0x0, 0x11, 0x1B, 0x1B], 41)
@@ -416,6 +421,7 @@ CASES = [
     ("join_reserve_skip", case_join_reserve_skip, 112, 0),
     ("enable_after_idle", case_enable_after_idle, 113, 0),
     ("join_reset", case_join_reset, 114, 0),
+    ("join_skip_issue", case_join_skip_issue, 115, 0),
 ]
 
 RELEASE_DELAY = 8000

@@ -960,7 +960,7 @@ module prach_tb;
   // from the reference model. Blocks (one occasion's beats) and their report
   // groups are also reused by the directed tests, with the occasion number and
   // generation fields of the expected beats renumbered.
-  localparam int CASE_SLOTS  = 6;
+  localparam int CASE_SLOTS  = 7;
   localparam int MAX_BEATS   = 16384;
   localparam int MAX_REPORTS = 4096;
   localparam int MAX_RECORDS = 16;
@@ -2890,6 +2890,74 @@ module prach_tb;
     join_finish(section, 2, 0);
   endtask
 
+  // Streams 0 to 2. Occasion 0 holds stream 2 alone and occasion 1 streams 1
+  // and 2, one buffer each, while stream 0 passes occasions 1 and 2
+  // disabled. Streams 0 and 1 are then enabled, and stream 0 begins occasion
+  // 3 while stream 1 owes occasion 2, so the buffer of occasion 0 is kept for
+  // occasion 2 and the other opens for occasion 3 with enables 0x3. Stream 2
+  // takes over the debt when stream 1 is removed, and stream 1 still
+  // completes occasion 3, which waits behind the kept buffer. Removing stream
+  // 2 gives the kept buffer up, and occasion 3 starts in the next cycle. It
+  // must sum streams 0 and 1, not stream 2 of the kept buffer's last
+  // occasion.
+  task automatic test_join_skip_issue();
+    int slot = load_case("join_skip_issue");
+    section = "kept buffer given up behind a complete one";
+    start_blocks(slot);
+    strict_reports = 1'b1;
+    join_expect(slot, '{0, 1, 3, 4}, '{1, 2, 5, 5}, "join_skip_issue");
+
+    // Occasion 0, stream 2
+    for (int s = 0; s < 3; s++)
+      lane_add(slot, s, 0);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    wait_occasion_count(1, 2 * OCCASION_LIMIT);
+
+    // Occasion 1, streams 1 and 2
+    stream_enable_commit(32'h6);
+    lane_add(slot, 0, 1);
+    lane_add(slot, 0, 2);
+    lane_add(slot, 1, 1);
+    lane_add(slot, 2, 1);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+    wait_occasion_count(2, 2 * OCCASION_LIMIT);
+
+    // Occasion 3 opened, occasion 2 kept
+    stream_enable_commit(32'h3);
+    lane_add(slot, 0, 3);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+
+    // Stream 2 owes occasion 2
+    stream_enable_commit(32'h5);
+    lane_add(slot, 1, 2);
+    lane_add(slot, 1, 3);
+    lanes_send();
+    wait_tones_sent(2 * OCCASION_LIMIT);
+
+    // Occasion 3 complete, waiting
+    wait_cycles(200);
+    axil_expect(ADDR_OCCASION_COUNT, 32'h2);
+
+    // Kept buffer given up
+    stream_enable_commit(32'h1);
+    wait_occasion_count(3, 200);
+
+    // Occasion 4, stream 0
+    lane_add(slot, 2, 2);
+    lane_add(slot, 2, 3);
+    lanes_send();
+    for (int s = 0; s < 3; s++)
+      lane_add(slot, s, 4);
+    lanes_send();
+    // Nine stream occasions are dropped. Stream 1's occasion 3 is not one of
+    // them: the stream is disabled when it sends it, but its buffer latched
+    // the stream, so the beats are stored.
+    join_finish(section, 4, 9 * 70);
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -2949,6 +3017,8 @@ module prach_tb;
   //                     at different positions, each joining at its next occasion
   // join_reset          core reset while a stream just enabled runs ahead; both
   //                     join after the drain at the first occasion none had begun
+  // join_skip_issue     kept buffer given up while the opened one is complete:
+  //                     that occasion starts at once with its own enables
   //
   // Design review findings and where they are checked:
   //
@@ -2956,7 +3026,7 @@ module prach_tb;
   // DR-01    workload, shift_change
   // DR-02    workload (noise and stream gains change every occasion)
   // DR-03    interleave
-  // DR-04    commit
+  // DR-04    commit, join_skip_issue
   // DR-05    last_stream, interleave
   // DR-06    none here; the workload run gives the activity for power and IR
   // DR-07    none here; clock arrival is a timing check. The pass-through
@@ -3007,6 +3077,7 @@ module prach_tb;
         "join_reserve_skip": test_join_reserve_skip();
         "enable_after_idle": test_enable_after_idle();
         "join_reset":        test_join_reset();
+        "join_skip_issue":   test_join_skip_issue();
         "join_ahead":        test_join_ahead();
         "reset_async":       test_reset_async();
         default:             run_case(names[n]);
