@@ -120,3 +120,4 @@ prach_top 5_1_grt (rerun from the same 4_cts with gate cloning allowed),1b8bae3,
 prach_top 5_1_grt what-if (port gate split by hand; no repair),1b8bae3,-15.5,,,,,,s_tone_tready from -28.0 to +20.4 ps; u_profile_sum.column_tag[3][1] from -6.4 to -15.5 ps on the loaded reset tree leaf; routes redone in a scratch session
 prach_top 6_final (clean clone of 1b8bae3),1b8bae3,-22.6,-98.8,-11.7,0,0,6260.5,detailed route 8020 s with 0 violations after 15 iterations; u_tone_fanout.stream_enable_2[3] -22.6 s_tone_tready -10.9 ps at SS; hold -11.7 ps at FF on s_tone_tdata[37]; ECO and sign-off not ended when recorded
 prach_top eco_apply (clean clone of 1b8bae3),1b8bae3,-22.6,-40.0,4.2,0,0,6260.5,27 setup 7 late 3 hold 4 slew swaps; wires unchanged; s_tone_tready met; u_tone_fanout.stream_enable_2[3] -22.6 [2] -15.6 [0] -1.8 ps at SS from start_1; sign-off not ended when recorded
+prach_top 4_cts (clone of fb1094a moved to ecf328e before the top),ecf328e,4.9,0.0,8.0,,,6073.7,stage report with scan_en and test_mode held; shift mode probe -8.4 ps at u_corr1/scan_en and -8.1 at u_corr5/scan_en at SS on placement parasitics; 38154 cells

@@ -1,0 +1,134 @@
+Build of both levels of 8b9becf
+===============================
+
+1 Runs
+------
+
+A clean clone of fb1094a under ``/var/cache``, with ``build`` a link to an
+empty folder there, ran the partition's flow and views (``make
+step-views-corr``) from 18:52 on 2027-01-01, 4,104 s. The clone was then
+moved to ecf328e and ran ``make signoff NUM_CORES=8`` from 20:01, which
+found the views up to date and started the top's flow beside the
+partition's checks. It was moved to 8b9becf at 21:01, during the top's
+global route; that commit changes only the bench, its run list and its
+cases, which the top's flow does not read. The partition's flow reads none
+of the files that ecf328e and 8b9becf change.
+
+The causes below are those of the top sign-off misses that issue 47
+reported from a build of fb1094a on two machines. The figures of that
+build are quoted from the issue; its reports were not read here.
+
+2 Shift mode, ``scan_en`` to the partitions
+--------------------------------------------
+
+The build of fb1094a missed setup in the shift mode from ``scan_en`` to
+``u_corr4/scan_en`` by 1,033 ps at SS and 277 ps at TT, six and two
+endpoints. The partition's slow view of this build gives its ``scan_en``
+pin a setup of 1,261.8 ps to ``clk``: the partition's own flow gives the
+enable five clock periods as well, and its tree runs about 1.5 ns inside.
+With the tester's 2,500 ps outside the top and 28 ps of uncertainty, the
+top's wire from the pin to a partition then has about 1.2 ns at SS. In the
+top's flow mode ``scan_en`` took the 470 ps outside delay of the other
+test inputs and the five-period multicycle, 4,207 ps in all, so the
+resizer met it with one long series of buffers, which the ECO's scan
+enable swaps could not bring back by a nanosecond.
+
+Commit ecf328e gives ``scan_en`` an outside delay of 2,205 ps in the flow
+mode, so that the multicycle leaves it the shift mode's 2,472 ps. The
+top's timing repair after the clock tree then took the path from -74.6 ps
+in its own session to its margin. A probe session on the clock tree
+database of this build (``4_cts.odb``, shift mode of the SDC alone, both
+views, parasitics estimated from placement) reads the partition pins as
+follows.
+
+========================  =============  ===============
+Endpoint                  Slack at SS    Note
+========================  =============  ===============
+``u_corr1/scan_en``       -8.4 ps        17 buffers
+``u_corr5/scan_en``       -8.1 ps
+``u_corr4/scan_en``       +17.0 ps
+``u_corr3/scan_en``       +27.3 ps
+``u_corr0/scan_en``       +28.0 ps
+``u_corr7/scan_en``       +30.6 ps
+``u_corr6/scan_en``       +294.1 ps
+``u_corr2/scan_en``       +410.3 ps
+========================  =============  ===============
+
+The path to ``u_corr1`` takes 949 ps from the pin through a series of 17
+buffers, which drive up to 102 scan enables of the top each on the way:
+the tree is still a series, now sized to the budget. The top's global route
+began its repair at -238.8 ps on ``u_corr3/scan_en`` in the flow mode and
+had left the partition pins within ten iterations.
+
+3 Stage 2 of the tone fanout
+----------------------------
+
+In the build of 1b8bae3 the paths from ``u_tone_fanout.start_1`` to the
+stage 2 enable mask missed setup by up to 22.6 ps at SS after the ECO:
+``start_1`` loaded about 100 stage 2 registers across the spine through an
+enable mux. Stage 1 changes only at an issue, so commit ecf328e lets stage
+2 load every cycle and adds a stage 1 copy of the issued buffer's enable
+mask, taken at the issue. The values at the partition pins are the same
+in every cycle: the issued buffer is complete, so its mask, latched when
+it opened, holds from the issue until the buffer is freed.
+
+The top bench passed on ecf328e, and sign-off's mutant run left a new
+survivor, 107, with the load condition of the new mask register inverted.
+A proof attempt found it to be a real fault: after a kept buffer is given
+up, the other, complete buffer issues in the next cycle, and the mutant
+sends the kept buffer's mask with that ``occ_start``. Commit 8b9becf adds
+the bench run ``join_skip_issue``, which builds that sequence at the
+ports and checks its reports. It fails on a copy of the RTL with the
+mutant (19 errors, the first on occasion 3's first report beat) and
+passes on this RTL; the mutant run then catches 107.
+
+4 Figures
+---------
+
+The partition's figures are given in the next table with those of the
+build of 1b8bae3.
+
+================================  ==================  ==================
+Partition                         1b8bae3             This build
+================================  ==================  ==================
+Verdict                           SIGNOFF PASS        SIGNOFF PASS
+Checks passed                     28                  28
+Setup at SS, hold at FF           +15.7, +7.3 ps      +15.7, +7.3 ps
+Setup in shift at SS              not read            +935.0 ps
+Cells, cell area                  42,153, 5588.6 um2  42,153, 5588.6 um2
+``scan-final-corr``, ``xcheck``   pass, pass          pass, pass
+================================  ==================  ==================
+
+The top's stage reports (flow mode, ``scan_en`` and ``test_mode`` held,
+worst over SS and FF) read as follows.
+
+================================  ==================  ==================
+Top                               1b8bae3             This build
+================================  ==================  ==================
+Clock tree, setup and hold        not read            +4.9, +8.0 ps
+Clock tree, cells and area        not read            38,154, 6073.7 um2
+Global route, setup and hold      -20.5, -2.6 ps      not ended
+================================  ==================  ==================
+
+CI of 8b9becf (``.ci/run`` with an empty home folder, clean clone, lowest
+priority beside this build) passed in 949 s.
+
+5 What failed or went unchecked
+-------------------------------
+
+- The top's detailed route, final report, ECO, sign-off run and project
+  checks had not ended when this was written, so no sign-off figure of
+  the top of this commit exists and the top is not signed off.
+- The shift mode's slack to the partition pins after routing is not
+  known; the probe above is on estimated wires, before the global route
+  repair, and reads two pins short by 8.4 ps. The ECO's scan enable swaps
+  aim at +20 ps.
+- The slew of ``_53915_/B`` (323.3 ps against 320 ps), the scan hop hold
+  miss of 3.1 ps at FF and the three recorded figures were not worked on;
+  they stand in ``signoff/pending`` with the figures of the build of
+  fb1094a. The issue named two further ``electrical`` items and four
+  further ``slack`` items without their text, so they are not listed.
+- The partition's ``scan_en`` tree is a long series too (a setup arc of
+  1,261.8 ps at SS), since its flow mode gives the enable five periods;
+  it was left as built, since the partition passes its own shift mode by
+  935 ps and its views are what the top times.
