@@ -36,9 +36,10 @@ enable swaps could not bring back by a nanosecond.
 Commit ecf328e gives ``scan_en`` an outside delay of 2,205 ps in the flow
 mode, so that the multicycle leaves it the shift mode's 2,472 ps. The
 top's timing repair after the clock tree then took the path from -74.6 ps
-in its own session to its margin. A probe session on the clock tree
-database of this build (``4_cts.odb``, shift mode of the SDC alone, both
-views, parasitics estimated from placement) reads the partition pins as
+in its own session to its margin. A timing session on the clock tree
+database of this build (``4_cts.odb``), with the shift mode's constraints
+alone, both corners' views and parasitics estimated from placement, the
+steps that ``make probe-shift-top`` now runs, reads the partition pins as
 follows.
 
 ========================  =============  ===============
@@ -58,7 +59,13 @@ The path to ``u_corr1`` takes 949 ps from the pin through a series of 17
 buffers, which drive up to 102 scan enables of the top each on the way:
 the tree is still a series, now sized to the budget. The top's global route
 began its repair at -238.8 ps on ``u_corr3/scan_en`` in the flow mode and
-had left the partition pins within ten iterations.
+had left the partition pins within ten iterations. ``make
+probe-shift-top`` on the repaired global route database, with the nets
+routed again globally and parasitics from that route, reads every partition pin met at SS, the
+worst ``u_corr4/scan_en`` at +49.9 ps and ``u_corr5/scan_en`` at +50.5 ps,
+and the top's own scan enables at +598.6 ps or more. Its hold slacks at FF
+are +313.9 ps at the partition pins and +20.5 ps at the top's scan
+enables.
 
 3 Stage 2 of the tone fanout
 ----------------------------
@@ -107,8 +114,19 @@ Top                               1b8bae3             This build
 ================================  ==================  ==================
 Clock tree, setup and hold        not read            +4.9, +8.0 ps
 Clock tree, cells and area        not read            38,154, 6073.7 um2
-Global route, setup and hold      -20.5, -2.6 ps      not ended
+Global route, setup and hold      -20.5, -2.6 ps      -22.9, -5.7 ps
+Global route, setup TNS at SS     -25.7 ps            -795.2 ps
+Global route, overflow            0                   0
 ================================  ==================  ==================
+
+Global route ended with no overflow (M7 demand 15,653). Its worst setup
+path at SS, -22.9 ps, runs from ``u_tone_fanout.hold_stream[25]`` to
+``u_tone_fanout.framing_stretch[28]``, whose launch clock arrives 688.9 ps
+after the edge against 534.8 ps at the capture register; the next three
+are the same start to other ``framing_stretch`` bits. The hold misses are
+inputs with the flow's 25 ps input margin, which the ECO takes off:
+``scan_en`` to AXI4-Lite registers at -3.9 ps and tone inputs at -5.7 ps,
+both at FF.
 
 CI of 8b9becf (``.ci/run`` with an empty home folder, clean clone, lowest
 priority beside this build) passed in 949 s.
@@ -119,10 +137,9 @@ priority beside this build) passed in 949 s.
 - The top's detailed route, final report, ECO, sign-off run and project
   checks had not ended when this was written, so no sign-off figure of
   the top of this commit exists and the top is not signed off.
-- The shift mode's slack to the partition pins after routing is not
-  known; the probe above is on estimated wires, before the global route
-  repair, and reads two pins short by 8.4 ps. The ECO's scan enable swaps
-  aim at +20 ps.
+- The shift mode's slack to the partition pins after detailed routing is
+  not known; the probes above are on estimated and globally routed wires.
+  The ECO's scan enable swaps aim at +20 ps.
 - The slew of ``_53915_/B`` (323.3 ps against 320 ps), the scan hop hold
   miss of 3.1 ps at FF and the three recorded figures were not worked on;
   they stand in ``signoff/pending`` with the figures of the build of

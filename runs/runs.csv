@@ -121,3 +121,4 @@ prach_top 5_1_grt what-if (port gate split by hand; no repair),1b8bae3,-15.5,,,,
 prach_top 6_final (clean clone of 1b8bae3),1b8bae3,-22.6,-98.8,-11.7,0,0,6260.5,detailed route 8020 s with 0 violations after 15 iterations; u_tone_fanout.stream_enable_2[3] -22.6 s_tone_tready -10.9 ps at SS; hold -11.7 ps at FF on s_tone_tdata[37]; ECO and sign-off not ended when recorded
 prach_top eco_apply (clean clone of 1b8bae3),1b8bae3,-22.6,-40.0,4.2,0,0,6260.5,27 setup 7 late 3 hold 4 slew swaps; wires unchanged; s_tone_tready met; u_tone_fanout.stream_enable_2[3] -22.6 [2] -15.6 [0] -1.8 ps at SS from start_1; sign-off not ended when recorded
 prach_top 4_cts (clone of fb1094a moved to ecf328e before the top),ecf328e,4.9,0.0,8.0,,,6073.7,stage report with scan_en and test_mode held; shift mode probe -8.4 ps at u_corr1/scan_en and -8.1 at u_corr5/scan_en at SS on placement parasitics; 38154 cells
+prach_top 5_1_grt (clone of fb1094a moved to ecf328e before the top; 8b9becf from global route),8b9becf,-22.9,-795.2,-5.7,0,,,worst u_tone_fanout.hold_stream[25] to framing_stretch[28] (launch clock 688.9 ps capture 534.8 ps at SS); M7 demand 15653; make probe-shift-top: partition scan_en pins +49.9 ps setup at SS (u_corr4) and +313.9 ps hold at FF in the shift mode

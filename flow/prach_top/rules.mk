@@ -194,6 +194,16 @@ timing-top:
 	    TIMING_REPORT=$(TOP_BUILD)/reports/3_timing.txt
 	@cat $(TOP_BUILD)/reports/3_timing.txt
 
+# Paths from scan_en in the shift mode on a stage's database (TOP_PROBE_STAGE
+# 4_cts or later), which the flow's stage reports leave out.
+TOP_PROBE_STAGE ?= 5_1_grt
+
+.PHONY: probe-shift-top
+
+probe-shift-top:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/probe_shift.tcl) \
+	    RUN_LOG_NAME_STEM=probe_shift_$(TOP_PROBE_STAGE) PROBE_STAGE=$(TOP_PROBE_STAGE)
+
 # One picture a stage: IMAGE_STAGE floorplan (2_floorplan.odb) or route
 # (6_final.odb). QT_QPA_PLATFORM=offscreen lets the renderer run without a
 # display; 64 colours keep a routed picture near 100 kB.
