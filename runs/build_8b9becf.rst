@@ -143,8 +143,10 @@ priority beside this build) passed in 949 s.
 - The slew of ``_53915_/B`` (323.3 ps against 320 ps), the scan hop hold
   miss of 3.1 ps at FF and the three recorded figures were not worked on;
   they stand in ``signoff/pending`` with the figures of the build of
-  fb1094a. The issue named two further ``electrical`` items and four
-  further ``slack`` items without their text, so they are not listed.
+  fb1094a. The issue counted two further ``electrical`` items and four
+  further ``slack`` items without naming them; the slew row covers every
+  mode at SS and the hold row every mode at FF, since the other modes time
+  the same pin and hop, and any other unnamed item is not covered.
 - The partition's ``scan_en`` tree is a long series too (a setup arc of
   1,261.8 ps at SS), since its flow mode gives the enable five periods;
   it was left as built, since the partition passes its own shift mode by
