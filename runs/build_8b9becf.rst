@@ -128,15 +128,40 @@ inputs with the flow's 25 ps input margin, which the ECO takes off:
 ``scan_en`` to AXI4-Lite registers at -3.9 ps and tone inputs at -5.7 ps,
 both at FF.
 
-CI of 8b9becf (``.ci/run`` with an empty home folder, clean clone, lowest
-priority beside this build) passed in 949 s.
+Detailed route ran from 22:06 with 12 threads and ended with no violation
+after 4,769 s. The flow's final report and the ECO's report after its
+swaps (21 setup, 8 late, 2 hold and 6 slew swaps, 40,699 wires unchanged)
+read as follows.
+
+================================  ==================  ==================
+Top, extracted                    Final report        After the ECO
+================================  ==================  ==================
+Setup at SS, TNS                  -16.3, -222.6 ps    -4.5, -9.0 ps
+Hold at SS, at FF                 -6.8, -15.3 ps      +7.3, -1.8 ps
+Cells, cell area                  not read            40,286, 6308.2 um2
+================================  ==================  ==================
+
+After the ECO the setup misses at SS are ``s_tone_tvalid`` to
+``u_tone_fanout.skid_data[35]`` (-4.5 ps), three paths from
+``u_tone_fanout.hold_stream[25]`` to ``framing_stretch`` bits (up to
+-1.8 ps) and one AXI4-Lite register path (-0.5 ps); the hold miss at FF
+is ``s_tone_tdata[48]`` to ``u_tone_fanout.skid_data[48]``. No stage 2
+enable path is among them. The ECO's scan enable pass read +47.8 ps in
+the shift mode on the routed top and made no swap.
+
+CI (``.ci/run`` with an empty home folder, clean clone, lowest priority
+beside this build) passed on 8b9becf in 949 s and on 7a52f61, beside
+detailed route, in 3,804 s.
 
 5 What failed or went unchecked
 -------------------------------
 
-- The top's detailed route, final report, ECO, sign-off run and project
-  checks had not ended when this was written, so no sign-off figure of
-  the top of this commit exists and the top is not signed off.
+- The top's sign-off run, which started at 23:54, and the project checks
+  that follow the ECO had not ended when this was written, so no sign-off
+  figure of the top of this commit exists and the top is not signed off.
+  The flow's own report after the ECO misses setup by 4.5 ps at SS; that
+  miss was not worked on and stands in ``signoff/pending``. No layout
+  picture of this build was made.
 - The shift mode's slack to the partition pins after detailed routing is
   not known; the probes above are on estimated and globally routed wires.
   The ECO's scan enable swaps aim at +20 ps.

@@ -122,3 +122,5 @@ prach_top 6_final (clean clone of 1b8bae3),1b8bae3,-22.6,-98.8,-11.7,0,0,6260.5,
 prach_top eco_apply (clean clone of 1b8bae3),1b8bae3,-22.6,-40.0,4.2,0,0,6260.5,27 setup 7 late 3 hold 4 slew swaps; wires unchanged; s_tone_tready met; u_tone_fanout.stream_enable_2[3] -22.6 [2] -15.6 [0] -1.8 ps at SS from start_1; sign-off not ended when recorded
 prach_top 4_cts (clone of fb1094a moved to ecf328e before the top),ecf328e,4.9,0.0,8.0,,,6073.7,stage report with scan_en and test_mode held; shift mode probe -8.4 ps at u_corr1/scan_en and -8.1 at u_corr5/scan_en at SS on placement parasitics; 38154 cells
 prach_top 5_1_grt (clone of fb1094a moved to ecf328e before the top; 8b9becf from global route),8b9becf,-22.9,-795.2,-5.7,0,,,worst u_tone_fanout.hold_stream[25] to framing_stretch[28] (launch clock 688.9 ps capture 534.8 ps at SS); M7 demand 15653; make probe-shift-top: partition scan_en pins +49.9 ps setup at SS (u_corr4) and +313.9 ps hold at FF in the shift mode
+prach_top 6_final (same clone; detailed route 4769 s),8b9becf,-16.3,-222.6,-15.3,0,0,,flow final report on extraction; ECO and sign-off follow
+prach_top eco_apply (same clone),8b9becf,-4.5,-9.0,-1.8,0,0,6308.2,21 setup 8 late 2 hold 6 slew swaps; wires unchanged; s_tone_tvalid to skid_data[35] -4.5 ps at SS; hold s_tone_tdata[48] -1.8 ps at FF; eco_shift +47.8 ps no swap; sign-off not ended when recorded
