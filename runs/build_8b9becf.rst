@@ -14,9 +14,10 @@ global route; that commit changes only the bench, its run list and its
 cases, which the top's flow does not read. The partition's flow reads none
 of the files that ecf328e and 8b9becf change.
 
-The causes below are those of the top sign-off misses that issue 47
-reported from a build of fb1094a on two machines. The figures of that
-build are quoted from the issue; its reports were not read here.
+The causes below are those of the top sign-off misses of a build of
+fb1094a from a clean checkout on two machines. The figures of that build
+are quoted from its reported sign-off output; its reports were not read
+here.
 
 2 Shift mode, ``scan_en`` to the partitions
 --------------------------------------------
@@ -168,7 +169,7 @@ detailed route, in 3,804 s.
 - The slew of ``_53915_/B`` (323.3 ps against 320 ps), the scan hop hold
   miss of 3.1 ps at FF and the three recorded figures were not worked on;
   they stand in ``signoff/pending`` with the figures of the build of
-  fb1094a. The issue counted two further ``electrical`` items and four
+  fb1094a. That output counted two further ``electrical`` items and four
   further ``slack`` items without naming them; the slew row covers every
   mode at SS and the hold row every mode at FF, since the other modes time
   the same pin and hop, and any other unnamed item is not covered.
