@@ -254,7 +254,8 @@ gated outputs (``s_tone_tready``, ``m_rpt_tvalid``, ``s_axil_awready``,
 ``s_axil_rvalid``) is a false path, since the assertion passes the
 synchronizers' bypass and is asynchronous to both clocks. The flow mode adds
 that path as well, takes ``test_mode`` as a false path start, gives
-``scan_en`` a multicycle of 5 for setup and 4 for hold, and sets the input
+``scan_en`` an outside delay of 2205 ps with a multicycle of 5 for setup and
+4 for hold, which leaves it the shift mode's 2472 ps, and sets the input
 minimum delay to -25 ps for hold margin. The multicycle stands for the
 5000 ps shift clock on which the tester drives ``scan_en``, which the flow
 mode does not have; the shift mode times ``scan_en`` against that clock.

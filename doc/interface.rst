@@ -919,7 +919,10 @@ beats are taken and discarded until it has ended each counted occasion (70th
 beat or TLAST). Discarded beats set no framing error, neither in
 FRAMING_ERROR nor in a summary beat. RUN reads back 1 once written, but it
 takes effect, and occasions start, only when no stream enabled in the
-committed set is still discarding. Every stream therefore joins at the first
+committed set is still discarding. The start sees this state two edges late:
+RUN takes effect at the second edge after the one at which the last of them
+ends its discarding or a COMMIT disables it, and stops at the second edge
+after a COMMIT that enables a stream still discarding. Every stream therefore joins at the first
 occasion that no stream had begun. Software writes RUN = 1 after the power-up
 or the reset as usual. A beat accepted just before a core reset stays held
 and is taken when the port reopens.
