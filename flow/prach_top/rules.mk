@@ -144,8 +144,9 @@ final-top: route-top
 # threshold-voltage swaps that move no cell and change no wire, in a folder
 # of its own: eco.tcl chooses the setup swaps, eco_apply.tcl makes them,
 # chooses and makes the others and writes 6_1_fill.odb there, eco_shift.tcl
-# adds the scan-enable swaps that the shift mode needs, and the final
-# report and GDS follow from it. The main flow's files stay as built, and
+# adds the scan-enable swaps that the shift mode needs, eco_route.tcl adds
+# the input port buffers, port register skew swaps and timing repair with
+# incremental routing, and the final report and GDS follow from it. The main flow's files stay as built, and
 # the ECO's 6_final files are what sign-off and the final-netlist checks
 # read. With no miss to repair it swaps nothing and only repeats the final
 # report and GDS.
@@ -154,13 +155,16 @@ TOP_ECO_ORFS  = $(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs
                 REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 
 $(TOP_ECO)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/prach_top/eco.tcl \
-                        flow/prach_top/eco_apply.tcl flow/prach_top/eco_shift.tcl flow/prach_top/eco_procs.tcl
+                        flow/prach_top/eco_apply.tcl flow/prach_top/eco_shift.tcl flow/prach_top/eco_procs.tcl \
+                        flow/prach_top/eco_route.tcl
 	mkdir -p $(TOP_ECO)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
 	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco_shift.tcl) RUN_LOG_NAME_STEM=5_6_eco_shift \
+	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
 	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
 	$(TOP_ECO_ORFS) do-6_report do-gds
 
