@@ -154,7 +154,86 @@ CI (``.ci/run`` with an empty home folder, clean clone, lowest priority
 beside this build) passed on 8b9becf in 949 s and on 7a52f61, beside
 detailed route, in 3,804 s.
 
-5 What failed or went unchecked
+5 Routed ECO trial
+------------------
+
+The top's sign-off run of this build (section 6) found 69 input ports that
+meet logic or a flop with no buffer between. The flow buffers the output
+ports alone (``port_buffers.tcl`` after the clock tree); timing repair at
+the clock tree left buffers on most inputs, and 70 inputs still reach
+logic, a flop or hold buffers beside logic in the routed top. A buffer
+needs new cells and new wires, which the threshold-voltage ECO cannot
+give, so ``flow/prach_top/eco_route.tcl`` (commit 4019ff6, now ``make
+eco-route-top`` outside the build) was run on a copy of the ECO's
+database with 12 threads. It makes, in order:
+
+- leaf clock buffer swaps to the SL flavour for port and boundary
+  registers more than 40 ps after the clk mean, 27 swaps in three rounds,
+  after which none was later than 40 ps and the earliest was -33.1 ps;
+- setup repair to a 25 ps margin (27 cells resized, one buffer, ten pin
+  swaps) and hold repair to 4 ps (two hold buffers, one of them on the
+  scan hop to ``u_passthrough.stage2_data[62]``), both on the extraction;
+- a BUFx6f on each of the 70 inputs, near its loads;
+- the five output port buffers within 40 ps of the slew limit moved to the
+  spine row nearest their pins.
+
+The 85 new, resized and moved cells were legalised with every other cell
+locked (largest move 3.8 um), and 169 nets lost their wires. The detailed
+router stopped with DRT-1231 at the scan enable pin of
+``u_axil_regs.r_data[13]``, a net that the ECO did not touch; its four
+nets lost their wires too and the router ran again. After 64 rounds it
+kept 1,849 violations, unchanged from the fourth round on, as the next
+table shows.
+
+=====================  ===============
+Router check           Violations
+=====================  ===============
+Short                  959
+Lef58EolKeepOut        450
+Lef58CutSpacingTable   167
+Metal Spacing          166
+Lef58SpacingEndOfLine  58
+Cut Short              49
+=====================  ===============
+
+The shorts lie on M2 to M7 around the input port nets, whose wires run
+from the south edge up the 11.8 um channel between ``u_corr1`` and
+``u_corr2``, which their new routes had to share with the nets that kept
+theirs. A database with shorts cannot pass sign-off's ``routing`` check,
+so it was not taken further, and the build keeps the ECO of section 4.
+The run took 56 minutes, 20 of them for the skew swaps and repairs.
+
+6 Sign-off of the top and the project checks
+--------------------------------------------
+
+The sign-off run started at 23:54 in ``make signoff`` stopped with the
+session during its ``drc`` check. A second, complete run of the same ECO
+database, ``signoff run signoff/prach_top.toml --record`` with 10 jobs, was
+made from a checkout of 7542b38, whose flow and sign-off files are those
+of 8b9becf. Both read the same figures for every check that the first
+reached. The failing items are given in the next table.
+
+========================================  ===========================  ==============================================
+Item                                      Figure                       Worst
+========================================  ===========================  ==============================================
+``electrical`` port_buffers               69 inputs                    ``axil_rst_n``, ``m_rpt_tready`` and 67 more
+``electrical`` slew, SS, four modes       338.4 ps, 2 pins             ``s_axil_rdata[2]``, ``[1]`` at 327.0 ps
+``electrical`` slew, TT, four modes       331.0 ps, 1 pin              ``s_axil_rdata[2]``
+``electrical`` slew, FF, four modes       326.9 ps, 1 pin              ``s_axil_rdata[2]``
+``slack`` setup, SS, func capture mbist   -21.4 ps, 50 endpoints       ``s_tone_tvalid`` to ``skid_data[35]``
+``slack`` hold, FF, four modes            -1.8 ps, 1 endpoint          ``column_data[3][34]`` to ``stage2_data[62]``
+``clocks`` port_skew, SS, three modes     50.7 ps, 15 of 775           ``u_report.out_beat[3]``
+========================================  ===========================  ==============================================
+
+The limits are 320 ps of slew, 0 ps of slack and 47.05 ps (5% of the
+period) for port registers about the clk mean. The shift mode meets setup
+at every corner, so the ``scan_en`` miss of fb1094a is mended. The setup
+path has a port wire of 36.5 fF before its first gate and its capture leaf
+43 ps before the mean, and the ECO's two-corner session read it at
+-4.5 ps, 17 ps better than sign-off, which picks the port reference
+register one corner at a time. The hold hop is a plain wire from QN to SI.
+
+7 What failed or went unchecked
 -------------------------------
 
 - The top's sign-off run, which started at 23:54, and the project checks

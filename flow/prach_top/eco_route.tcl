@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
 # eco_route.tcl  port buffers, hold and skew repair, rerouted
 # ----------------------------------------------------------------------------
-# Run through ORFS's `make run` after eco_shift.tcl, with the same
-# RESULTS_DIR. Unlike the swaps before it, this step adds cells, so the
-# changed nets are routed again: the fillers come out, the new and resized
-# cells are legalised with every other cell locked, the wires of each net
-# whose pins changed are destroyed, and global and detailed route run
+# Run by `make eco-route-top` on a copy of the ECO's database, outside the
+# build. Unlike the swaps of the ECO, this step adds cells, so the changed
+# nets are routed again: the fillers come out, the new and resized cells
+# are legalised with every other cell locked, the wires of each net whose
+# pins changed are destroyed, and global and detailed route run
 # incrementally before the fillers go back.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -173,7 +173,7 @@ eco_round_open
 # Port registers' leaf buffers
 # ----------------------------------------------------------------------------
 # A port or boundary register clocked later than skew_target after the clk
-# mean at the slow corner gets its leaf buffer one flavour faster, and its
+# mean at either corner gets its leaf buffer one flavour faster, and its
 # parent too where the leaf alone is not enough. The swap is kept only if no
 # register of the sets then falls more than skew_target before the mean.
 set held [list scan_en test_mode]

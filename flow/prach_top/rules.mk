@@ -57,7 +57,7 @@ TOP_ORFS       = taskset -c $(TOP_CPUS) $(TOP_ORFS_RUN)
 TOP_ROUTE_ORFS = taskset -c $(TOP_ROUTE_CPUS) $(TOP_ORFS_RUN) NUM_CORES=$(TOP_ROUTE_THREADS)
 
 .PHONY: corr-views-top synth-top floorplan-top place-top check-top bumps-top ir-top timing-top image-top clean-top
-.PHONY: cts-top clock-top grt-top route-top final-top eco-top
+.PHONY: cts-top clock-top grt-top route-top final-top eco-top eco-route-top
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -144,9 +144,8 @@ final-top: route-top
 # threshold-voltage swaps that move no cell and change no wire, in a folder
 # of its own: eco.tcl chooses the setup swaps, eco_apply.tcl makes them,
 # chooses and makes the others and writes 6_1_fill.odb there, eco_shift.tcl
-# adds the scan-enable swaps that the shift mode needs, eco_route.tcl adds
-# the input port buffers, port register skew swaps and timing repair with
-# incremental routing, and the final report and GDS follow from it. The main flow's files stay as built, and
+# adds the scan-enable swaps that the shift mode needs, and the final
+# report and GDS follow from it. The main flow's files stay as built, and
 # the ECO's 6_final files are what sign-off and the final-netlist checks
 # read. With no miss to repair it swaps nothing and only repeats the final
 # report and GDS.
@@ -155,8 +154,7 @@ TOP_ECO_ORFS  = $(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs
                 REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 
 $(TOP_ECO)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/prach_top/eco.tcl \
-                        flow/prach_top/eco_apply.tcl flow/prach_top/eco_shift.tcl flow/prach_top/eco_procs.tcl \
-                        flow/prach_top/eco_route.tcl
+                        flow/prach_top/eco_apply.tcl flow/prach_top/eco_shift.tcl flow/prach_top/eco_procs.tcl
 	mkdir -p $(TOP_ECO)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
@@ -164,13 +162,26 @@ $(TOP_ECO)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/
 	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco_shift.tcl) RUN_LOG_NAME_STEM=5_6_eco_shift \
 	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(abspath flow/prach_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
-	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
 	$(TOP_ECO_ORFS) do-6_report do-gds
 
 eco-top: final-top
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 	$(MAKE) --no-print-directory clock-top TOP_CLOCK_STEM=6_final TOP_CLOCK_DIR=$(TOP_ECO)
+
+# Routed ECO trial, outside make signoff: eco_route.tcl on a copy of the
+# ECO's database in a folder of its own, which adds the input port buffers,
+# skew swaps and timing repair and routes the changed nets again. On the
+# top of 8b9becf its detailed route kept 1,849 violations, 959 of them
+# shorts (run record of that build), so the build does not take it.
+TOP_ECO_ROUTE := $(TOP_BUILD)/eco_route
+
+eco-route-top:
+	mkdir -p $(TOP_ECO_ROUTE)/logs $(TOP_ECO_ROUTE)/reports $(TOP_ECO_ROUTE)/objects
+	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO_ROUTE)/
+	$(TOP_ROUTE_ORFS) RESULTS_DIR=$(TOP_ECO_ROUTE) LOG_DIR=$(TOP_ECO_ROUTE)/logs \
+	    REPORTS_DIR=$(TOP_ECO_ROUTE)/reports OBJECTS_DIR=$(TOP_ECO_ROUTE)/objects \
+	    run RUN_SCRIPT=$(abspath flow/prach_top/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route \
+	    ECO_SPEF=$(TOP_BUILD)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Power grid figures
