@@ -124,3 +124,5 @@ prach_top 4_cts (clone of fb1094a moved to ecf328e before the top),ecf328e,4.9,0
 prach_top 5_1_grt (clone of fb1094a moved to ecf328e before the top; 8b9becf from global route),8b9becf,-22.9,-795.2,-5.7,0,,,worst u_tone_fanout.hold_stream[25] to framing_stretch[28] (launch clock 688.9 ps capture 534.8 ps at SS); M7 demand 15653; make probe-shift-top: partition scan_en pins +49.9 ps setup at SS (u_corr4) and +313.9 ps hold at FF in the shift mode
 prach_top 6_final (same clone; detailed route 4769 s),8b9becf,-16.3,-222.6,-15.3,0,0,,flow final report on extraction; ECO and sign-off follow
 prach_top eco_apply (same clone),8b9becf,-4.5,-9.0,-1.8,0,0,6308.2,21 setup 8 late 2 hold 6 slew swaps; wires unchanged; s_tone_tvalid to skid_data[35] -4.5 ps at SS; hold s_tone_tdata[48] -1.8 ps at FF; eco_shift +47.8 ps no swap; sign-off not ended when recorded
+prach_top signoff --record (ECO database of the same clone; checkout of 7542b38),8b9becf,-21.4,-385.8,-1.8,0,0,6308.3,SIGNOFF FAIL 26 of 30: port_buffers 69 inputs; slew s_axil_rdata[2] 338.4 ps SS; setup s_tone_tvalid to skid_data[35] SS func capture mbist; hold scan hop to u_passthrough.stage2_data[62] FF; port skew 50.7 ps SS; shift setup +28.2 ps SS; drc routing lvs ir pass
+prach_top eco_route trial (make eco-route-top on a copy of the ECO database),4019ff6,-14.8,,2.9,,1849,,27 leaf skew swaps; 70 input buffers; 5 port buffers moved; 2 hold buffers; detailed route 64 rounds left 1849 violations (959 shorts) so not used; slacks from its own extraction of the shorted route

@@ -14,16 +14,16 @@ prach_corr,synth_cells,42153
 prach_corr,timed_endpoints,43881
 prach_corr,wire_length_um,180741
 prach_top,bench_occasion_cycles,13312
-prach_top,cell_area_um2,5691.8
+prach_top,cell_area_um2,6308.27
 prach_top,core_area_um2,183053
 prach_top,die_area_um2,193083
-prach_top,excepted_endpoints,9538
-prach_top,exceptions,10
-prach_top,hold_slack_ns,0.003936
+prach_top,excepted_endpoints,10278
+prach_top,exceptions,9
+prach_top,hold_slack_ns,-0.001789
 prach_top,max_delays_ns,7.823
 prach_top,period_ns,0.941
-prach_top,power_mw,338.466
-prach_top,setup_slack_ns,0.002216
-prach_top,synth_cells,30306
-prach_top,timed_endpoints,57386
-prach_top,wire_length_um,638374
+prach_top,power_mw,339.061
+prach_top,setup_slack_ns,-0.021393
+prach_top,synth_cells,31449
+prach_top,timed_endpoints,65027
+prach_top,wire_length_um,615848
