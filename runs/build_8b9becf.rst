@@ -203,8 +203,8 @@ theirs. A database with shorts cannot pass sign-off's ``routing`` check,
 so it was not taken further, and the build keeps the ECO of section 4.
 The run took 56 minutes, 20 of them for the skew swaps and repairs.
 
-6 Sign-off of the top and the project checks
---------------------------------------------
+6 Sign-off of the top
+---------------------
 
 The sign-off run started at 23:54 in ``make signoff`` stopped with the
 session during its ``drc`` check. A second, complete run of the same ECO
@@ -226,32 +226,72 @@ Item                                      Figure                       Worst
 ========================================  ===========================  ==============================================
 
 The limits are 320 ps of slew, 0 ps of slack and 47.05 ps (5% of the
-period) for port registers about the clk mean. The shift mode meets setup
-at every corner, so the ``scan_en`` miss of fb1094a is mended. The setup
+period) for port registers about the clk mean. In sign-off the shift mode
+meets setup at every corner (+28.2 ps at SS), where the build of fb1094a
+missed by 1,033 ps; flat timing still misses it (section 7). The setup
 path has a port wire of 36.5 fF before its first gate and its capture leaf
 43 ps before the mean, and the ECO's two-corner session read it at
 -4.5 ps, 17 ps better than sign-off, which picks the port reference
 register one corner at a time. The hold hop is a plain wire from QN to SI.
 
-7 What failed or went unchecked
+7 Project checks on the final databases
+---------------------------------------
+
+The project's own checks ran from the same checkout on the same databases
+after the session that built them had stopped. Their results are given
+in the next table.
+
+==============================  ======  ==============================================
+Check                           Result  Figures
+==============================  ======  ==============================================
+``scan-final-corr``             pass    4 chains, 4,555 stages, 0 wrong
+``scan-final-top``              pass    7 chains, 42,945 stages, 0 wrong
+``xcheck``                      pass    four-state reset check
+``power-cycle-sim``             pass    7,992 cycles, 82,505 checks, 0 errors, 1,869 s
+``bist-final-sim``              pass    11,220 cycles, 112,098 checks, 0 errors, 2,831 s
+``ir-maps``                     pass    VDD 5.215, VDD_PRACH 11.447, VSS 10.750 mV
+``flat-timing``                 fail    0 of 8 runs; -61.6 ps setup in shift at SS
+``handoff``                     pass    views, four modes and GDS of both levels
+==============================  ======  ==============================================
+
+Flat timing misses setup at SS by 15.9 ps in func, capture and mbist (36
+endpoints, the paths of sign-off's setup miss) and by 61.6 ps in shift
+(192 endpoints), hold at FF by 1.8 ps in every mode (the scan hop), and
+the clock window of the port and boundary registers (53.4 and 48.7 ps
+against 47 ps). The shift misses run from ``scan_en`` through the top's
+series of SL buffers and the partition's own series of R buffers into
+``u_corr4``; sign-off, which times the partition by its view, reads the
+shift mode at +28.2 ps. The first hand-off run failed its view check: the
+hand-off LEF of the partition obstructed the core area only, while the
+views that the top was built on obstruct the whole outline. With
+``scripts/handoff/abstract.tcl`` widening them too (commit 56c644f) the
+hand-off passed every check. The IR maps read the power of the sign-off
+run of section 6. ``nested-final-top``, ``copies-final-top``,
+``check-upf`` and ``mutant-proofs`` on these databases were stopped with
+the session and not run again; CI ran ``check-upf`` and ``mutant-proofs``
+on the RTL and the placed top.
+
+8 What failed or went unchecked
 -------------------------------
 
-- The top's sign-off run, which started at 23:54, and the project checks
-  that follow the ECO had not ended when this was written, so no sign-off
-  figure of the top of this commit exists and the top is not signed off.
-  The flow's own report after the ECO misses setup by 4.5 ps at SS; that
-  miss was not worked on and stands in ``signoff/pending``. No layout
-  picture of this build was made.
-- The shift mode's slack to the partition pins after detailed routing is
-  not known; the probes above are on estimated and globally routed wires.
-  The ECO's scan enable swaps aim at +20 ps.
-- The slew of ``_53915_/B`` (323.3 ps against 320 ps), the scan hop hold
-  miss of 3.1 ps at FF and the three recorded figures were not worked on;
-  they stand in ``signoff/pending`` with the figures of the build of
-  fb1094a. That output counted two further ``electrical`` items and four
-  further ``slack`` items without naming them; the slew row covers every
-  mode at SS and the hold row every mode at FF, since the other modes time
-  the same pin and hop, and any other unnamed item is not covered.
+- The top is not signed off. Its failing items stand in
+  ``signoff/pending`` one by one with the figures of section 6. The input
+  buffers, the two port slews and the setup miss need cells and wires that
+  the threshold-voltage ECO cannot give, and the routed ECO trial of
+  section 5 left shorts. The leaf swaps that bring the port registers
+  within the window need no new wire but are made only in that trial.
+- The sign-off run of section 6 used the pending list of 7542b38, whose
+  three record rows no longer fail once ``--record`` renewed the figures;
+  that is the ``record`` check's only failure there. A run with the pending
+  list of this record's commit is given in section 6.
+- The partition's ``--record`` was not run: its ``--release`` run passed
+  the record check with the recorded figures. ``--release`` was not run at
+  the top, which fails.
+- ``make layout-figures``, ``nested-final-top``, ``copies-final-top``, the
+  netlist simulation variants and ``drc`` under other seeds were not run on
+  these databases.
+- The routed ECO trial's shorts were counted by net and layer, not traced
+  to single routes, and no trial kept the port nets' wires.
 - The partition's ``scan_en`` tree is a long series too (a setup arc of
   1,261.8 ps at SS), since its flow mode gives the enable five periods;
   it was left as built, since the partition passes its own shift mode by
