@@ -234,6 +234,14 @@ path has a port wire of 36.5 fF before its first gate and its capture leaf
 -4.5 ps, 17 ps better than sign-off, which picks the port reference
 register one corner at a time. The hold hop is a plain wire from QN to SI.
 
+With the pending list of 56c644f, which names each of these items with
+its figure, and the figures that ``--record`` wrote, a third complete run
+of the same database from a checkout of 56c644f read the same figures and
+ended as follows::
+
+    SIGNOFF OPEN prach_top (not signed off): 27 passed; open: slack,
+    clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
 7 Project checks on the final databases
 ---------------------------------------
 
@@ -280,10 +288,9 @@ on the RTL and the placed top.
   the threshold-voltage ECO cannot give, and the routed ECO trial of
   section 5 left shorts. The leaf swaps that bring the port registers
   within the window need no new wire but are made only in that trial.
-- The sign-off run of section 6 used the pending list of 7542b38, whose
-  three record rows no longer fail once ``--record`` renewed the figures;
-  that is the ``record`` check's only failure there. A run with the pending
-  list of this record's commit is given in section 6.
+- The ``--record`` run of section 6 used the pending list of 7542b38,
+  whose three record rows no longer failed once ``--record`` renewed the
+  figures; that was the ``record`` check's only failure there.
 - The partition's ``--record`` was not run: its ``--release`` run passed
   the record check with the recorded figures. ``--release`` was not run at
   the top, which fails.
