@@ -243,6 +243,7 @@ for {set round 0} {$round < 6} {incr round} {
         break
     }
 }
+eco_log "$skew_swaps leaf buffer swaps for skew"
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair
@@ -266,7 +267,6 @@ repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_utilizat
 # which then drives them all; the port keeps its net.
 set port_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set port_count  0
-set port_buffers {}
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -313,7 +313,6 @@ foreach bterm [$block getBTerms] {
             $iterm connect $logic_net
         }
     }
-    lappend port_buffers $buffer
     incr port_count
 }
 eco_log "$port_count input ports buffered"
